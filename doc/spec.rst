@@ -1,0 +1,420 @@
+Pampas-RCE specification
+========================
+
+Pampas-RCE reclassifies NSH packets that return from service functions and
+rewrites their service path. It serves the eight 800GbE ports of a
+service-function proxy chip with eight identical pipes. Each pipe takes one
+432-bit descriptor per cycle on at most five cycles of six, looks its inner
+five-tuple, path identifier and service index up in six ways of exact-match
+rules, follows the winning rule to a per-flow entry that pins the flow's new
+path, and returns a 128-bit result ten cycles later. The block is built in
+ASAP7 for a 1.43 GHz core clock (700 ps) and is signed off at SS, 0.63 V,
+100 C with 5% OCV, with hold also checked at FF.
+
+Ports, registers, result fields and the outcome of every collision are given
+in the Pampas-RCE interface document. This page describes how the block works
+and why it is built as it is.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+   * - top
+     - ``pampas_rce``
+     - 1
+   * - partition
+     - ``rce_pipe``
+     - ``u_pipe0`` (south) to ``u_pipe7`` (north)
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 700 ps
+     - pipes, sequencer, retiming columns, control spine, error collection
+   * - ``axi_clk``
+     - 1,400 ps
+     - AXI4-Lite interface and register file
+
+``axi_clk`` is ``clk`` divided by two outside the block, with rising edges
+aligned. Both clocks are created on their ports at time zero and timed
+together, so no synchronizer stands between them. Each ``axi_clk`` register
+is seen by two ``clk`` edges, and a ``clk`` pulse can fall between two
+``axi_clk`` edges. For that reason an event in either direction is sent as a
+change of a toggle register, and its data is held in registers of the sending
+side until the next event. The receiver keeps a copy of the toggle and takes
+the event in the first cycle in which the two differ. Levels (settings,
+status, counters, read data) are read directly across, because they hold
+still for at least one cycle of the slower clock around every use.
+
+The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is 0. In
+``shift`` both clocks run at 5 ns and ``scan_en`` is 1.
+
+Pipeline
+--------
+
+A descriptor presented at the west pins in cycle c leaves the east pins in
+cycle c + 10, whatever happens in the pipe. The requirement allows 11, so one
+cycle is kept in reserve. Each stage below is one register stage, named by
+the register at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - work
+   * - T0
+     - top, west column
+     - ingress retiming
+   * - S1
+     - pipe
+     - descriptor captured at the west edge; contract check
+   * - S2
+     - pipe
+     - way indexes hashed; slot given to the descriptor or a table operation; row bus and index registers loaded
+   * - S3
+     - pipe
+     - rule macros sample the index (read, or write of the row bus); each way's key register takes the key on the same edge
+   * - S4
+     - pipe
+     - key compare, valid and parity check beside each way; hit, payload and beat registers
+   * - S5
+     - pipe
+     - way select (lowest hit wins); the flow pointer drives the bank read address
+   * - S6
+     - pipe
+     - flow data registered with its parity check; forwarding selects registered
+   * - S7
+     - pipe
+     - newest entry selected, update computed, update register
+   * - S8
+     - pipe
+     - parity generated and the update written to the bank; NSH rewrite; result register
+   * - T9
+     - top, east column
+     - egress retiming
+
+Slots
+~~~~~
+
+A pipe uses each cycle in which S1 holds no descriptor for one table
+operation, chosen in this order: initialization, the pending indirect
+operation, aging. A descriptor always takes its slot, so no descriptor is
+dropped or delayed. The ingress contract (five descriptors in any six cycles)
+leaves one free slot in six, which sets the worst-case time of every table
+operation. A sender that breaks the contract delays table operations only. S1
+counts a descriptor that is the sixth in six consecutive cycles as a contract
+error.
+
+Operations travel down the pipeline in slot order, so two operations on the
+same rule row or flow entry always act in the order in which they took their
+slots.
+
+Hash
+~~~~
+
+Way w indexes its 64 rows with the 6-bit CRC of the key, from key bit 327
+down to bit 0, with initial value zero and a polynomial of its own. The seven
+polynomials are the irreducible polynomials of degree six listed in the
+interface document, so two keys collide in every way only if their
+difference is a multiple of the product of all of them. The hash is a fixed
+XOR network, about 160 inputs deep for each index bit, and fits S2 beside the
+row-bus multiplexer.
+
+Rule ways
+~~~~~~~~~
+
+Each way holds 64 rules in two ``fakeram7_64x256`` macros, A for entry bits
+255:0 and B for bits 511:256, always read and written together as one
+512-bit row. The 512-bit row bus is loaded in S2 with the key (bits 327:0,
+the rest zero) for a lookup, or with the staged entry and its generated
+parity for a rule write, and feeds the macros' write data and every way's key
+register. Because the row bus is reloaded on the edge where the macros sample
+it, the comparators take the key from the way's own 328-bit key register,
+which is loaded from the row bus on that same edge. This costs 1,968
+registers a pipe at six ways.
+
+The compare, the valid check and the parity check (24 groups of 16 bits)
+stand beside each way's macros, so only a hit bit, a parity-error bit and the
+44-bit payload (replacement path and index, action, flow pointer, override
+enable) travel from each way to the way select. A 32-bit beat multiplexer
+beside each way serves rule reads.
+
+The macros are enabled only by the slot that uses them: a lookup from a ready
+pipe reads every way, a rule write or read uses one way, and initialization
+writes every way.
+
+Way select
+~~~~~~~~~~
+
+S5 picks the lowest way that hits. More than one hit is counted as an error
+and the lowest way is still used. A parity error in the row of any way turns
+the lookup into a punt with status rule parity, and the flow is not touched.
+
+Flow bank
+~~~~~~~~~
+
+The bank holds 512 flows of 128 bits in four banks of 128 rows, each two
+``fakeregfile_128x64`` macros wide. Flow f is row f[6:0] of bank f[8:7]. The
+winning rule's pointer is the read address in S5 when the rule's override
+enable is set. Aging and flow reads and writes take the flow from the
+operation. Only the addressed bank is read and written.
+
+Forwarding and the update loop
+..............................
+
+An update must be visible to the next operation on the same flow in the next
+cycle. The loop closes in S7. The bank is read at the end of S5 and written
+at the end of S8, so an operation that is one, two or three slots behind an
+earlier operation on the same flow reads the bank before that write has
+landed. Three registers cover these distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - earlier operation, when the later one is in S7
+     - source of the newest entry
+   * - 1
+     - in S8
+     - update register
+   * - 2
+     - written one cycle ago
+     - first write-back register
+   * - 3
+     - written on the edge where the later one read
+     - second write-back register
+   * - 4 or more
+     - written before the later one read
+     - the bank
+
+The nearest match wins. The forwarding selects are computed in S6 by
+comparing the flow of the operation in S6 with those in S7, S8 and the first
+write-back register, and are registered, so the loop holds only the
+four-way multiplexer, the increments and the byte-count adder. The parity of
+the entry is generated after the update register, in S8, and checked on the
+bank data in S6, so neither is in the loop. Initialization writes no
+forwarding register, because no other flow operation runs before the pipe is
+ready.
+
+An entry that fails its parity check is written back with its bad bit set.
+The bit is covered by the fresh parity, so the fault stays visible, and every
+packet of the flow punts until software rewrites the bit. Forwarded entries
+carry the bit with them.
+
+NSH rewrite
+~~~~~~~~~~~
+
+S8 builds the result from the update register and the descriptor fields
+carried down the pipe. The path and index are the flow's pinned values when
+the rule has the override enable and the flow is good, the rule's replacement
+values on any other hit, and the descriptor's own otherwise. The TTL is
+decremented, and a TTL of 0 or 1 drops the packet. The status and the drop
+and punt flags follow the priority table in the interface document.
+
+Table access
+~~~~~~~~~~~~
+
+Software reaches the tables through the register file. The staged entry is
+written as sixteen 32-bit beats, each sent to every pipe's 512-bit staging
+register over the table bus. A command then names the operation, pipe, way,
+row or flow, beat and field mask. The sequencer on ``clk`` sends it to the
+pipe with a 4-bit tag and waits for the pipe's completion beats with that
+tag. The pipe keeps one pending operation and performs it in its next free
+slot, reading the staging register in S2, so a write is atomic. A rule read
+returns one 32-bit beat per operation through the way's beat multiplexer,
+which serves because no other agent writes rules. A flow read captures the
+newest entry in S7 and returns it in four beats.
+
+No AXI response waits on a table operation. Software polls ``CMD_STATUS``. A
+command that gets no completion within 1,024 ``clk`` cycles ends with a
+timeout. A completion whose tag is not the one awaited is dropped, so a late
+completion never ends a later command.
+
+Initialization and aging
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` every rule row and flow entry is cleared, all ways and banks
+in parallel: operation r (0 to 127) writes zero to row r of every bank, and,
+for r below 64, to row r of every way. A pipe is ready once its last clear
+has been written in S8. A descriptor that takes its slot while the pipe is not
+ready leaves the macros alone, raises no error, updates nothing and returns
+with punt set and status not ready. ``STATUS.core_ready`` is high when every
+pipe is ready and the ``clk`` side is out of reset.
+
+Aging advances the age of each flow once per interval. An interval of
+``AGE_INTERVAL`` x 64 cycles starts a sweep of 512 aging operations (flows 0
+to 511, one per free slot at the lowest priority). An aging operation raises
+the age of a valid, good flow by one and invalidates the flow when the new
+age reaches ``AGE_THRESHOLD``. A lookup sets the age to zero. An interval
+that ends while a sweep is still running is counted as an aging overrun and
+starts no sweep. At a full descriptor load a sweep takes 3,072 cycles, so an
+interval of 48 units or less always overruns.
+
+Top level
+---------
+
+The top holds, from south to north, a control strip and the eight pipes, with
+a retiming column on the west and the east edges.
+
+- The west column registers each pipe's descriptors (T0), and the east column
+  its results (T9). These registers have no enable beyond the valid bit, so
+  the latency is fixed.
+- The control spine runs north in the east column with one register stage per
+  partition row. It carries the table bus and the settings north, and the
+  completions, the ready bits and the error events south. A row's stage
+  decodes the pipe number, so each pipe sees only its own operations.
+  Completions travel with priority to the nearer pipe; at most one command is
+  in flight, so they meet only after a timeout, and the tags then sort them
+  out.
+- The register file, the AXI4-Lite interface and the ``irq`` register run on
+  ``axi_clk``. ``irq`` is registered on ``axi_clk`` so that its output budget
+  counts from an ``axi_clk`` edge.
+- The sequencer and error collection run on ``clk`` in the south strip. Error
+  collection keeps five sticky flags and a 16-bit saturating count of events
+  for each pipe.
+
+Resets
+------
+
+Both resets are active low and synchronous, because ASAP7's scan flops have no
+reset pin. ``rst_n`` resets the ``clk`` side and ``axi_rst_n`` the
+``axi_clk`` side.
+
+``rst_n`` reaches every ``clk`` register through three register stages: one
+in the south strip, one in each partition row, and the third beside the
+logic that it resets (inside the pipe, its registered ``rst_n`` input). Every
+``clk`` register therefore leaves reset on the same edge. A descriptor
+presented in the three cycles after ``rst_n`` rises is captured by T0 while
+T0 is still reset, and gets no result. Each descriptor from the fourth cycle
+on gets its result.
+
+``axi_rst_n`` is registered once on ``axi_clk``. While it is asserted the
+AXI ready outputs are low. The ``clk`` side sees its registered value as a
+level, holds the sequencer idle, discards completions and drives
+``tbl_clear`` down the spine, which drops each pipe's pending operation and
+clears its staging register.
+
+Toggles across a reset of one side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one side returns that side's toggles and copies to zero while the
+other side keeps its own. If the receiver compared them afterwards, a reset
+could create an event (a command that nobody issued, a clear that wipes a
+logged error) or lose one. So while either side is in reset every receiver
+copies the incoming toggle into its last-seen register and takes no event.
+Each side sees the other's reset as a registered level, and both levels stay
+asserted until the resets are released.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 16 ``clk`` cycles. Three are needed to
+pass the reset pipeline, one more to clear every register behind it, and two
+``axi_clk`` cycles (four ``clk`` cycles) for the register file to see the
+core leave ready and abort a busy command. The rest is margin.
+
+``axi_rst_n`` must be low for at least 32 ``axi_clk`` cycles (64 ``clk``
+cycles). An operation that has already left the sequencer must drain before
+the sequencer may take a new command: nine cycles down the spine, one in the
+pipe's input register, at most 1,024 cycles waiting for a slot, ten cycles
+through the pipe and four beats, and nine cycles back up the spine. The wait
+for a slot is cut by ``tbl_clear``, which drops a pending operation within
+ten cycles, so at most 43 ``clk`` cycles pass before the last completion of
+the old command reaches the sequencer, where it is discarded.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop and no chain mixes ``clk`` and
+``axi_clk`` registers. Each pipe has six chains, brought straight to their
+own top pins, and the top has seven ``clk`` chains and one ``axi_clk`` chain:
+56 chains in all, of about 1,000 flip-flops each. ``scan_en`` is never
+registered: it is a buffered net from its south pin to every scan flip-flop
+and clock gate. Clock gates are a wrapper around the kit's integrated clock
+gate, with its test enable on ``scan_en``. In ``shift`` ``scan_en`` is timed
+as a port on the 5 ns shift clocks.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - rate per pipe
+     - 1.19 G descriptors/s
+     - 5/6 of 1.43 GHz
+   * - rule capacity
+     - 384 a pipe
+     - 64 rows x six ways
+   * - rule macros a pipe
+     - 12
+     - two 64x256 macros a way
+   * - flow macros a pipe
+     - 8
+     - four banks, two 128x64 macros wide
+   * - macro area a pipe
+     - 20,920 um2
+     - 12 x 33.25 x 46.8 + 8 x 8.36 x 33.6
+   * - key registers a pipe
+     - 1,968
+     - 6 x 328
+   * - latency
+     - 10 cycles
+     - T0, S1 to S8, T9
+   * - aging sweep at full load
+     - 3,072 cycles
+     - 512 operations, one slot in six
+
+Floorplan, clock and power
+--------------------------
+
+The top is a rectangle about 3.5 times as tall as it is wide. Descriptors
+enter on the west edge and results leave on the east edge. Clocks, resets,
+scan and AXI4-Lite are on the south edge, and no pin is on the north edge.
+The eight partitions are stacked from pipe 0 at the south to pipe 7 at the
+north, with channels of 8 um between them (7 um in the narrow outline), a
+12 um retiming column on the west, a 10 um column on the east and a 36 um
+control strip at the south. West and east top pins are placed once, for both
+outlines: pipe N's pins lie in the span that its partition covers in both.
+
+Inside a partition the data flows west to east. The way columns fill the west
+80% of the width, each with macro A in the north row and macro B in the south
+row, pins facing west onto a compare channel of about 10 um. The macro rows
+are placed for the narrow core in both outlines, so the band between them is
+41 um tall in both, and the base outline has a strip of plain rows about 5 um
+tall north of the A row. The band carries the capture registers, the hash,
+the row bus and the index registers from the west, and the way select at its
+east end. The east zone holds the flow bank (four columns of two macros, pins
+west), the update and rewrite logic, and the result registers at the east
+edge. Taps are placed by script in every row segment shorter than 14 um, so
+every cell lies within 30 um of a tap.
+
+The core clock enters at the south and climbs a balanced trunk in the west
+column, with one tap per partition row in the channel below it. Each tap
+drives its partition's clock pin, ahead by that partition's own insertion
+delay, and the row's retiming and spine registers through leaf trees. The
+south strip's ``clk`` registers hang on a tap of the trunk itself, and the
+``axi_clk`` tree is built to the same arrival.
+
+Partitions route signals on M1 to M6 and expose their supply on M6 straps
+over M5 straps and the M1 and M2 rails. The top routes signals up to M7 and
+carries power on M7 straps, with M8 and M9 as a mesh. The 3% static drop
+allowed per rail is shared as 1.0% inside a partition and 2.0% at the top.
+
+Sign-off figures that rest on the SRAM macros are estimates, because the
+macros have only a typical timing view (derated by 10%) and no simulation
+model from the kit. The project's own models stand behind the memory
+wrappers.
