@@ -55,6 +55,14 @@ the event in the first cycle in which the two differ. Levels (settings,
 status, counters, read data) are read directly across, because they hold
 still for at least one cycle of the slower clock around every use.
 
+The chip's clock controller delivers ``clk`` and ``axi_clk`` on separate
+branches, so their skew at the ports is outside the block's trees. The
+integration notes bound it to 20 ps, and the constraints add those 20 ps to
+the setup and hold uncertainty of every path between the two clocks.
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output
+as loaded with 4 fF.
+
 The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is 0. In
 ``shift`` both clocks run at 5 ns and ``scan_en`` is 1.
 

@@ -65,7 +65,14 @@ package rce_pkg;
   parameter int RULE_PARITY_W = 24;
   parameter int E_PARITY = 373;
   parameter int RULE_USED_W = 397;
+
+  // way payload sent to the way select
   parameter int PAYLOAD_W = 44;
+  parameter int P_PATH = 0;
+  parameter int P_INDEX = 24;
+  parameter int P_ACTION = 32;
+  parameter int P_POINTER = 34;
+  parameter int P_ENABLE = 43;
 
   // rule action bits
   parameter int A_DROP = 0;
@@ -106,6 +113,12 @@ package rce_pkg;
   parameter logic [2:0] OP_RULE_READ = 3'd1;
   parameter logic [2:0] OP_FLOW_WRITE = 3'd2;
   parameter logic [2:0] OP_FLOW_READ = 3'd3;
+
+  // kinds of flow access
+  parameter logic [1:0] FK_LOOKUP = 2'd0;
+  parameter logic [1:0] FK_AGING = 2'd1;
+  parameter logic [1:0] FK_WRITE = 2'd2;
+  parameter logic [1:0] FK_READ = 2'd3;
   parameter int TAG_W = 4;
   parameter int BEATS = 16;
   parameter int TIMEOUT_CYCLES = 1024;

@@ -1,0 +1,26 @@
+// Flow macro wrapper, 128 x 64 with one read and one write port
+
+module rce_flow_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_index,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_index,
+  input  logic [63:0] write_data
+);
+
+  // tie the write mask on: entries are always written whole
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_index),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_index),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
