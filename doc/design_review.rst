@@ -1,0 +1,98 @@
+Pampas-RCE design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was read from the plan
+later. Each row gives the failing case as it stood in the plan, how severe it
+was, what the design does about it, and the test or run that covers it. The
+rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The comparators read the key from the row bus, which is reloaded on the edge on which the macros sample. With lookups A and B in consecutive cycles, A's row is compared with B's key, so A misses, or hits falsely when B's key matches A's row.
+     - high
+     - Each way has its own 328-bit key register, loaded from the row bus on the macros' sampling edge, and the compare reads only that register (1,968 registers a pipe).
+     - Bench: back-to-back lookups where the second key matches the first descriptor's row, at spacings of 1 to 6 cycles.
+   * - 2
+     - A single-cycle ``axi_clk`` strobe is seen by two ``clk`` edges, so a command runs twice, a beat lands in the wrong slot, or a clear wipes an event counted on the first edge.
+     - high
+     - Every event between the clocks is a toggle, taken once where the receiver sees it change; every level is held until acknowledged.
+     - Bench: each command and clear issued on both ``clk`` phases, with an error event on each ``clk`` edge inside one ``axi_clk`` cycle.
+   * - 3
+     - ``scan_en`` passed through registered partition inputs and spine flops. In shift those flops load their chain neighbour, so the pipe's internal ``scan_en`` follows the shifted data.
+     - high
+     - ``scan_en`` is an unregistered, buffered net from the south pin to every scan flop and clock gate.
+     - Scan shift simulation of every chain with a 0011 flush (first full pass); the RTL registers no ``scan_en``.
+   * - 4
+     - A table operation spans both resets: released together, a write accepted in the first AXI cycle reaches pipe 7 in reset; ``rst_n`` alone leaves the register file busy forever; a short ``axi_rst_n`` lets the old completion end the next command; a sender filling every cycle stalls the sequencer for all pipes.
+     - high
+     - Tags checked both ways, sequencer and staging cleared by either reset, a core-ready bit with SLVERR while low, no AXI response waiting on a table operation, a timeout per operation, and minimum reset lengths derived from the drain time.
+     - Bench: each reset alone and both at minimum length with a table operation at each stage, a command in the first cycle after each reset, and a contract-breaking sender with a command pending.
+   * - 5
+     - ``irq`` came from error collection on ``clk`` and left on an ``axi_clk`` port; launched from the mid-period ``clk`` edge it missed the 700 ps output budget by about 130 ps.
+     - medium
+     - ``irq`` is a register on ``axi_clk`` in the register file, held to the AXI output budget.
+     - Sign-off timing of ``irq`` in ``func``; bench: interrupt raised and cleared by events on both ``clk`` phases.
+   * - 6
+     - Only the pipes had the delayed reset, so a descriptor in the first cycle after ``rst_n`` rose was captured by the west retiming and then cleared in S1, with no result.
+     - medium
+     - The retiming columns, spine and sequencer leave reset from taps of the same depth as the pipes, and the specification states the three-cycle window with no result.
+     - Bench: a descriptor in every cycle of the window and in the first cycle after it.
+   * - 7
+     - Lookups during initialization read rows that were not yet cleared, giving parity errors and ``irq`` after every reset, and unknown hit and write enables in four-state simulation.
+     - medium
+     - While a pipe is not ready its descriptors leave the macros alone, raise no error and update nothing, and ready rises once the last clear is written.
+     - Bench: full-rate traffic through initialization with no error counted; the four-state reset simulation (first full pass).
+   * - 8
+     - The rule stack (46.8 + 46 + 46.8 um) fits the 142 um base core but overhangs the 137 um narrow core, so the macros would move in the narrow revision.
+     - medium
+     - The macro rows are placed for the narrow core in both outlines, with a 41 um band and a strip of plain rows at the north of the base.
+     - Narrow placement from the first floorplan, and the floorplan check comparing macro coordinates in both outlines.
+   * - 9
+     - Compare channels and retiming columns leave row segments under 14 um that the stock tap step skips, so their cells break the 30 um tap rule.
+     - medium
+     - Taps are placed by script in every short row segment.
+     - ``signoff run --early`` on each placed level in CI (tap rule).
+   * - 10
+     - The top had one scan pair, but no chain may mix ``clk`` and ``axi_clk`` registers, and a single ``clk`` chain would hold about 38,000 flops.
+     - medium
+     - 56 chains: six a pipe on their own south pins, seven ``clk`` chains and one ``axi_clk`` chain at the top, about 1,000 flops each.
+     - Scan shift simulation and the chain check in CI (first full pass).
+   * - 11
+     - An override write replaced the whole entry. Re-pinning a live flow's path takes about 115 cycles from read to write, and the write set the sequence and count back by the lookups that landed meanwhile.
+     - medium
+     - The flow write carries a field mask and is merged in S7 with the newest entry.
+     - Bench: a path re-pin of a live flow under full traffic, with sequence and count checked afterwards.
+   * - 12
+     - An update wrote fresh parity over an entry whose bits had flipped in the bank, so the wrong pinned path became valid data and was forwarded at distances 1 to 3 without a punt.
+     - high
+     - S6 checks the bank data's parity; a failed entry is written back with its bad bit set under fresh parity, forwarded with it, counted once, and its packets punt until software rewrites the bit.
+     - Bench: a flow written with injected parity, then lookups, aging and reads on it at distances 1 to 3.
+   * - 13
+     - A reset of one clock domain alone returned its toggles to zero while the other side kept its copies, so the change looked like an event: a clear that wiped a logged error, or a command that nobody issued.
+     - high
+     - While either side is in reset every receiver copies the incoming toggle and takes no event.
+     - Bench: an odd number of clears, an error, then ``axi_rst_n`` alone; a command toggle at 1, then ``rst_n`` alone.
+   * - 14
+     - The two clock ports come from separate chip branches, but both clocks start at their ports at time zero, so the skew between them was in no check, and a crossing with zero hold slack could fail on silicon.
+     - medium
+     - The integration notes bound the port skew to 20 ps, and the constraints add it to the uncertainty between the two clocks in both directions.
+     - Sign-off timing in ``func`` (inter-clock uncertainty in the constraints).
+   * - 15
+     - The top's IR analysis had no load for the eight partitions, whose macros alone draw about 60 mW each, so the M7 to M9 grid would pass without the current that it carries.
+     - medium
+     - Each partition is loaded at the top with its own measured power, macros and cells, over its M6 supply pins.
+     - Top-level IR analysis in the first full pass (``signoff/pending`` until it runs).
+   * - 16
+     - ``scan_en`` was held by case analysis in both modes, so no mode timed it, and flops far from the pin could switch a shift cycle late.
+     - medium
+     - In ``shift`` ``scan_en`` has input delays and is timed to every scan flop and clock gate at 5 ns; only ``func`` holds it at 0.
+     - Sign-off timing in ``shift``.
