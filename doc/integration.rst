@@ -1,0 +1,40 @@
+Pampas-RCE integration notes
+============================
+
+These notes are for the chip team that places ``pampas_rce``. The block's
+behaviour at its ports is in the Pampas-RCE interface document, and its
+architecture in the Pampas-RCE specification.
+
+Clocks
+------
+
+``clk`` (700 ps) and ``axi_clk`` (1,400 ps) must come from the same clock
+controller, with ``axi_clk`` divided from ``clk`` by two and rising edges
+aligned at the ports. The skew between the two clock ports must stay within
+20 ps at every corner. The block's constraints add those 20 ps to the setup
+and hold uncertainty of every path between the two clocks, so a larger skew
+is not covered by sign-off. In scan shift both ports run at 5 ns.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk``
+and must be held low for at least 16 ``clk`` cycles. ``axi_rst_n`` is
+sampled on ``axi_clk`` and must be held low for at least 32 ``axi_clk``
+cycles. They can be asserted and released independently. Software must wait
+for ``STATUS.core_ready`` before it issues table commands.
+
+Port environment
+----------------
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output as
+loaded with 4 fF. The budgets are those of the requirements: ingress input
+delay 280 ps, egress output delay 315 ps, AXI4-Lite and ``irq`` 700 ps in and
+out, each counted from the mean clock arrival at the block's port registers.
+
+Traffic
+-------
+
+Each ingress port may carry at most five descriptors in any six consecutive
+``clk`` cycles. A sender that breaks this is still served, but table commands
+then wait and can end with a timeout, and the pipe counts a contract error.
