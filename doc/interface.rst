@@ -558,7 +558,8 @@ update of every earlier operation on the same flow, at any distance.
      - unchanged
 
 A flow whose entry is bad keeps punting its packets until software rewrites
-the bad field with a flow write.
+the bad field with a flow write. With ``AGE_THRESHOLD`` at 0 the first aging
+operation invalidates every valid flow, and an age of 255 always does.
 
 Errors
 ~~~~~~

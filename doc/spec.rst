@@ -212,7 +212,10 @@ four-way multiplexer, the increments and the byte-count adder. The parity of
 the entry is generated after the update register, in S8, and checked on the
 bank data in S6, so neither is in the loop. Initialization writes no
 forwarding register, because no other flow operation runs before the pipe is
-ready.
+ready: the last clear passes S8 before ready rises, so the first flow access
+is always at least four slots behind it. An aging operation that leaves its
+entry unchanged writes nothing and is not forwarded, so a later operation
+still reads the bank and sees a parity fault there.
 
 An entry that fails its parity check is written back with its bad bit set.
 The bit is covered by the fresh parity, so the fault stays visible, and every
