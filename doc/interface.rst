@@ -265,8 +265,10 @@ the descriptors arrived.
      - ``CONTROL.miss_punt``
 
 The rule action has two bits: bit 0 drops and bit 1 punts. Action bits apply
-on a hit, a multiple hit and a bad flow, and the TTL check can add a drop to
-any of these.
+on a hit, a multiple hit and a bad flow. The TTL check adds a drop to a hit, a
+multiple hit, a bad flow and a miss, but never to a rule parity or not-ready
+result. A rule parity or not-ready result carries way, flow and sequence 0.
+A bad flow carries its way and flow pointer and sequence 0.
 
 Registers
 ---------
@@ -630,7 +632,7 @@ Resets
      - window after release
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - descriptors in the first 3 cycles after ``rst_n`` rises get no result; the core is ready once every pipe has initialized (at most 6 x 128 + 16 cycles under a full descriptor load)
+     - descriptors in the first 3 cycles after ``rst_n`` rises get no result; the core is ready once every pipe has initialized (at most 800 ``clk`` cycles after ``rst_n`` rises, under a full descriptor load)
    * - ``axi_rst_n``
      - 32 ``axi_clk`` cycles
      - an AXI request can be given in the first ``axi_clk`` cycle after release
@@ -699,7 +701,7 @@ edge of ``clk`` and its inputs are taken on the next one.
      - out
      -
      - east
-     - completion beats: one for a rule write, rule read or flow write, four for a flow read (beats 0 to 3, ``tbl_rsp_last`` on beat 3)
+     - completion beats: one for a rule write, rule read or flow write, four for a flow read (beats 0 to 3); ``tbl_rsp_last`` marks the last beat, so it is set on the only beat of a single-beat completion and on beat 3 of a flow read
    * - ``tbl_ready``
      - out
      - 1
