@@ -127,7 +127,9 @@ AXI4-Lite port on the rising edge of ``axi_clk``.
      - scan chain outputs
 
 Scan chains 6N to 6N+5 belong to pipe N, chains 48 to 54 to the top's ``clk``
-registers, and chain 55 to the top's ``axi_clk`` registers.
+registers, and chain 55 to the top's ``axi_clk`` registers. The chains are
+stitched after synthesis, so in the RTL every ``scan_out`` is 0 and every
+``scan_in`` is unread.
 
 Ingress
 ~~~~~~~
@@ -361,8 +363,9 @@ register returns 0 with OKAY. Unused bits read 0.
      - [15:0] error events of pipe p, saturating at 0xFFFF
 
 ``CONTROL``, ``AGE_INTERVAL``, ``AGE_THRESHOLD`` and ``IRQ_ENABLE`` are reset
-by ``axi_rst_n`` only. ``STATUS``, ``ERR_*`` and ``RDATA`` show ``clk``-side
-state, which ``rst_n`` clears. ``irq`` is high while
+by ``axi_rst_n`` only. ``STATUS`` and ``ERR_*`` show ``clk``-side state, which
+``rst_n`` clears. ``RDATA`` is cleared by either reset. A write to a read-only
+register answers OKAY and changes nothing. ``irq`` is high while
 ``ERR_SUMMARY & IRQ_ENABLE`` is non-zero, one ``axi_clk`` cycle after the
 flag is seen.
 
@@ -391,7 +394,9 @@ A ``CMD`` write is accepted with OKAY when the core is ready, no command is
 busy, the operation is 0 to 3, the way is below ``WAYS`` for a rule operation
 and the row is below 64 for a rule operation. Otherwise it answers SLVERR and
 nothing starts. An accepted command sets ``busy``, takes the next tag (the tag
-counts 1, 2 and so on from reset, modulo 16) and ends with one of these results:
+counts 1, 2 and so on from ``axi_rst_n``, modulo 16, and carries on across
+``rst_n`` alone) and ends with one of these results. The result field keeps
+the last command's result while a new command is busy.
 
 .. list-table:: ``CMD_STATUS`` result
    :header-rows: 1
@@ -405,7 +410,7 @@ counts 1, 2 and so on from reset, modulo 16) and ends with one of these results:
    * - 2
      - done, with a data error: the row or entry read failed its parity check or is marked bad
    * - 3
-     - timeout: the pipe found no free cycle within 1,024 ``clk`` cycles
+     - timeout: no completion reached the sequencer within 1,024 ``clk`` cycles of sending the operation
    * - 4
      - aborted: ``rst_n`` was asserted while the command was busy
 
@@ -417,11 +422,11 @@ parity bits. A flow write takes the fields that its mask selects from staged
 bits 113:0. ``STAGE`` is cleared to zero by either reset.
 
 A rule read returns stored bits 32b+31 to 32b of the row (parity included)
-in ``RDATA[0]``. A flow read returns the newest entry of the flow, with
+in ``RDATA[0]`` and sets ``RDATA[1]`` to ``RDATA[3]`` to zero. A flow read returns the newest entry of the flow, with
 updates still in the pipe included, in ``RDATA[0]`` (bits 31:0) to
 ``RDATA[3]`` (bits 127:96); its parity field holds the parity of the returned
-bits and bits 127:122 are zero. ``RDATA`` changes only when a command ends
-with done or data error.
+bits and bits 127:122 are zero. ``RDATA`` changes only when a read command ends
+with done or data error; writes leave it unchanged.
 
 Rule entry
 ~~~~~~~~~~

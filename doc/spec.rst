@@ -52,8 +52,9 @@ is seen by two ``clk`` edges, and a ``clk`` pulse can fall between two
 change of a toggle register, and its data is held in registers of the sending
 side until the next event. The receiver keeps a copy of the toggle and takes
 the event in the first cycle in which the two differ. Levels (settings,
-status, counters, read data) are read directly across, because they hold
-still for at least one cycle of the slower clock around every use.
+status, counters, read data) are read directly across: the two clocks are
+synchronous and timed together, so every such path is a full-cycle path
+between aligned edges.
 
 The chip's clock controller delivers ``clk`` and ``axi_clk`` on separate
 branches, so their skew at the ports is outside the block's trees. The
