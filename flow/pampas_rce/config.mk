@@ -1,0 +1,65 @@
+# pampas_rce top level
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_HOME := $(abspath $(FLOW_SCRIPTS)/..)
+OUTLINE ?= base
+
+export PLATFORM = asap7
+export DESIGN_NAME = pampas_rce
+export DESIGN_NICKNAME = pampas_rce
+export FLOW_VARIANT = $(OUTLINE)
+
+# Netlist and constraints
+TOP_NETLIST ?= $(PROJECT_HOME)/build/synth/pampas_rce/pampas_rce.v
+TOP_SDC ?= $(PROJECT_HOME)/constraints/pampas_rce.func.sdc
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# Partition views come from the placed rce_pipe of the same outline
+PIPE_ABSTRACT_DIR ?= $(PROJECT_HOME)/build/rce_pipe/abstract
+PIPE_VIEW = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
+
+# Cells and corner
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PIPE_ABSTRACT_DIR)/rce_pipe.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PIPE_ABSTRACT_DIR)/rce_pipe_$(PIPE_VIEW).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl die_area pampas_rce $(OUTLINE))
+export CORE_AREA = $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl core_area pampas_rce $(OUTLINE))
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+
+# Keep the macro placer from adding soft blockages of its own around the
+# fixed macros: they cover the channels that the floorplan gives to logic.
+export MACRO_PLACE_HALO = 0 0
+
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Scan chains are stitched by location after a first global placement, which is
+# not in this flow yet: scan_in and scan_out stay unconnected inside.
+export SCAN_STITCHED = 0
+
+# Routing layers: signals up to M7, M8 and M9 carry the supply mesh
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,0 +1,56 @@
+# rce_pipe partition
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_HOME := $(abspath $(FLOW_SCRIPTS)/..)
+OUTLINE ?= base
+
+export PLATFORM = asap7
+export DESIGN_NAME = rce_pipe
+export DESIGN_NICKNAME = rce_pipe
+export FLOW_VARIANT = $(OUTLINE)
+
+# Netlist and constraints
+PIPE_NETLIST ?= $(PROJECT_HOME)/build/synth/rce_pipe/rce_pipe.v
+PIPE_SDC ?= $(PROJECT_HOME)/constraints/rce_pipe.func.sdc
+export SYNTH_NETLIST_FILES = $(PIPE_NETLIST)
+export SDC_FILE = $(PIPE_SDC)
+
+# Cells and corner
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl die_area rce_pipe $(OUTLINE))
+export CORE_AREA = $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl core_area rce_pipe $(OUTLINE))
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pipe_macros.tcl
+
+# Keep the macro placer from adding soft blockages of its own around the
+# fixed macros: they cover the channels that the floorplan gives to logic.
+export MACRO_PLACE_HALO = 0 0
+
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pipe_pdn.tcl
+
+# Scan chains are stitched by location after a first global placement, which is
+# not in this flow yet: scan_in and scan_out stay unconnected inside.
+export SCAN_STITCHED = 0
+
+# Routing layers: signals stay on M1 to M6 inside the partition
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

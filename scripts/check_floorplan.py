@@ -1,0 +1,461 @@
+#!/usr/bin/env python3
+"""Floorplan check"""
+
+import argparse
+import bisect
+import os
+import re
+import subprocess
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+TAP_REACH_UM = 30.0
+UTILIZATION_SLACK = 0.06
+
+results = []
+
+
+def report(ok, name, detail):
+    results.append(ok)
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+
+
+def outline(flow, *words):
+    script = os.path.join(flow, "outline.tcl")
+    text = subprocess.run(["tclsh", script, *words], check=True, capture_output=True, text=True).stdout
+    return text.split()
+
+
+def make_setting(path, name):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(rf"\s*(?:export\s+)?{name}\s*[:?]?=\s*(\S+)", line)
+            if match:
+                return match.group(1)
+    raise ValueError(f"{name} is not set in {path}")
+
+
+def toml_setting(path, table, key):
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#")[0].strip()
+            if line.startswith("["):
+                current = line.strip("[]")
+            elif current == table and line.startswith(key):
+                return line.split("=", 1)[1].strip().strip('"')
+    raise ValueError(f"{table}.{key} is not set in {path}")
+
+
+def read_lefs():
+    """Size, class and signal-pin edge of every macro in the kit's LEFs"""
+    masters = {}
+    lef_dir = os.path.join(PLATFORM, "lef")
+    for name in sorted(os.listdir(lef_dir)):
+        if not name.endswith(".lef"):
+            continue
+        with open(os.path.join(lef_dir, name)) as handle:
+            text = handle.read()
+        for block in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            body = block.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)", body)
+            left = []
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
+                    continue
+                for rect in re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin.group(2)):
+                    left.append(float(rect[0]) == 0.0)
+            masters[block.group(1)] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": kind.group(1) if kind else "",
+                "pins_west": bool(left) and all(left),
+            }
+    return masters
+
+
+def section(text, name):
+    start = text.find(f"\n{name} ")
+    if start < 0:
+        return ""
+    end = text.find(f"\nEND {name}", start)
+    return text[start:end]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"path": path}
+    design["name"] = re.search(r"^DESIGN (\S+)", text, re.M).group(1)
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    design["rows"] = []
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in row.groups())
+        design["rows"].append((x, y, x + count * step))
+
+    design["components"] = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if not match:
+            if re.search(r"-\s+\S+\s+\S+", statement):
+                design.setdefault("unplaced", []).append(statement.split()[1])
+            continue
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", statement)
+        design["components"][match.group(1)] = {
+            "master": match.group(2),
+            "x": int(match.group(4)),
+            "y": int(match.group(5)),
+            "orient": match.group(6),
+            "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+        }
+
+    design["pins"] = {}
+    for statement in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
+        if not name or "+ SPECIAL" in statement:
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layers = re.findall(r"LAYER (\S+)", statement)
+        design["pins"][name.group(1)] = {
+            "xy": (int(place.group(1)), int(place.group(2))) if place else None,
+            "layers": layers,
+        }
+
+    design["nets"] = {}
+    for statement in section(text, "NETS").split(";"):
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name:
+            continue
+        design["nets"][name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+    return design
+
+
+def pin_side(design, xy):
+    x0, y0, x1, y1 = design["die"]
+    x, y = xy
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def um(design, value):
+    return value / design["dbu"]
+
+
+def check_pin_sides(design, rules, label):
+    sides = {}
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["xy"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        side = pin_side(design, pin["xy"])
+        sides[side] = sides.get(side, 0) + 1
+        expected = "south"
+        for pattern, rule_side in rules:
+            if re.match(pattern, name):
+                expected = rule_side
+                break
+        if side != expected:
+            wrong.append(f"{name} on {side}, expected {expected}")
+    level = f"{design['name']} {label}"
+    counts = ", ".join(f"{side} {count}" for side, count in sorted(sides.items()))
+    report(not wrong, f"{level} pin sides", counts if not wrong else "; ".join(wrong[:5]))
+    report(sides.get("north", 0) == 0, f"{level} no north pins", f"{sides.get('north', 0)} pins on the north edge")
+
+
+def check_layers(design, top_layer):
+    limit = int(top_layer.lstrip("M"))
+    high = [name for name, pin in design["pins"].items()
+            if any(layer.startswith("M") and int(layer[1:]) > limit for layer in pin["layers"])]
+    report(not high, f"{design['name']} pin layers", f"all signal pins on {top_layer} or below"
+           if not high else f"{len(high)} above {top_layer}, such as {high[0]}")
+
+
+def check_utilization(design, masters, core, target, label):
+    area = 0.0
+    for component in design["components"].values():
+        width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
+        area += width * height
+    x0, y0, x1, y1 = core
+    utilization = area / ((x1 - x0) * (y1 - y0))
+    ok = abs(utilization - target) <= UTILIZATION_SLACK
+    report(ok, f"{design['name']} {label} utilization", f"{100 * utilization:.1f}% against a start of {100 * target:.0f}%")
+
+
+def check_halos(design, masters, halo, blocks, label):
+    dbu = design["dbu"]
+    halo_x, halo_y = (round(value * dbu) for value in halo)
+    missing = []
+    crossed = []
+    for name, component in design["components"].items():
+        if component["master"] not in blocks:
+            continue
+        if component["halo"] is None or component["halo"] < (halo_x, halo_y, halo_x, halo_y):
+            missing.append(name)
+        width, height = (round(value * dbu) for value in masters[component["master"]]["size"])
+        left = component["x"] - halo_x
+        right = component["x"] + width + halo_x
+        bottom = component["y"] - halo_y
+        top = component["y"] + height + halo_y
+        row_height = round(0.27 * dbu)
+        for x_start, y, x_end in design["rows"]:
+            if x_start < right and x_end > left and y < top and y + row_height > bottom:
+                crossed.append(name)
+                break
+    count = sum(1 for component in design["components"].values() if component["master"] in blocks)
+    report(count > 0 and not missing, f"{design['name']} {label} halos", f"{count - len(missing)} of {count} blocks keep a halo of {halo[0]} x {halo[1]} um")
+    report(not crossed, f"{design['name']} {label} keep-outs", "no row inside a halo" if not crossed else f"rows inside the halo of {crossed[0]}")
+
+
+def check_taps(design, masters, label):
+    dbu = design["dbu"]
+    taps = {}
+    for component in design["components"].values():
+        if component["master"].startswith("TAPCELL"):
+            taps.setdefault(component["y"], []).append(component["x"] + round(0.054 * dbu))
+    for xs in taps.values():
+        xs.sort()
+    reach = TAP_REACH_UM * dbu
+    far = []
+    cells = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or master["class"] != "CORE" or component["master"].startswith("TAPCELL"):
+            continue
+        cells += 1
+        centre = component["x"] + round(master["size"][0] * dbu / 2)
+        xs = taps.get(component["y"], [])
+        index = bisect.bisect_left(xs, centre)
+        nearest = min((abs(xs[i] - centre) for i in (index - 1, index) if 0 <= i < len(xs)), default=None)
+        if nearest is None or nearest > reach:
+            far.append(name)
+    report(cells > 0 and not far, f"{design['name']} {label} taps",
+           f"{cells} cells within {TAP_REACH_UM:.0f} um of a tap in their row" if not far
+           else f"{len(far)} cells beyond {TAP_REACH_UM:.0f} um, such as {far[0]}")
+
+
+def check_outline_area(netlist, masters, frozen):
+    area = 0.0
+    with open(netlist) as handle:
+        for line in handle:
+            match = re.match(r"\s*(\w+)\s+\S+\s*\(", line)
+            if match and match.group(1) in masters and masters[match.group(1)]["class"] == "CORE":
+                width, height = masters[match.group(1)]["size"]
+                area += width * height
+    ok = abs(area - frozen) <= 0.02 * frozen
+    report(ok, "rce_pipe outline area", f"netlist {area:.1f} um2 of cells, outline set for {frozen:.1f} um2")
+
+
+def check_rule_macros(base, narrow, masters, expected):
+    dbu = base["dbu"]
+    macros = {name: component for name, component in base["components"].items()
+              if component["master"] in ("fakeram7_64x256", "fakeregfile_128x64")}
+    facing = [name for name, component in macros.items()
+              if not (component["orient"] == "N" and masters[component["master"]]["pins_west"])]
+    report(len(macros) == expected and not facing, "rce_pipe macro orientation",
+           f"{len(macros)} macros in N with their pins on the west edge" if not facing
+           else f"{facing[0]} faces away from its channel")
+    off_grid = [name for name, component in macros.items()
+                if component["x"] % round(0.054 * dbu) or component["y"] % round(0.27 * dbu)
+                or component["y"] % round(0.048 * dbu)]
+    report(not off_grid, "rce_pipe macro grid",
+           "every macro on the site, row and M4 track grid" if not off_grid else f"{off_grid[0]} off the grid")
+    moved = []
+    for name, component in macros.items():
+        other = narrow["components"].get(name)
+        if other is None or (other["x"], other["y"], other["orient"]) != (component["x"], component["y"], component["orient"]):
+            moved.append(name)
+    report(not moved, "rce_pipe macros in both outlines",
+           f"{len(macros)} macros at equal coordinates" if not moved else f"{moved[0]} differs")
+
+
+def check_partitions(design, pipe, label):
+    dbu = design["dbu"]
+    height = pipe["die"][3] - pipe["die"][1]
+    rows = []
+    for name, component in design["components"].items():
+        if component["master"] == "rce_pipe":
+            number = int(re.search(r"(\d+)", name.split("pipe")[-1]).group(1))
+            rows.append((number, component["y"], component))
+    rows.sort()
+    ordered = [y for _, y, _ in rows] == sorted(y for _, y, _ in rows)
+    report(len(rows) == 8 and ordered, f"pampas_rce {label} partition order",
+           f"{len(rows)} partitions, pipe 0 south to pipe 7 north" if ordered else "pipes out of order")
+    channels = [um(design, rows[i + 1][1] - rows[i][1] - height) for i in range(len(rows) - 1)]
+    ok = bool(channels) and all(0 < channel <= 10.0 for channel in channels)
+    report(ok, f"pampas_rce {label} channels",
+           f"{min(channels, default=0):.3f} to {max(channels, default=0):.3f} um between partitions")
+    grid = round(0.048 * dbu)
+    off = [component for _, _, component in rows if component["x"] % grid or component["y"] % grid
+           or component["orient"] != "N"]
+    report(not off, f"pampas_rce {label} partition grid", "every partition in N on the M4 and M5 track grid"
+           if not off else "a partition is off the track grid")
+
+
+def check_top_pins(base, narrow):
+    moved = []
+    kept = 0
+    for name, pin in base["pins"].items():
+        side = pin_side(base, pin["xy"])
+        if side not in ("west", "east", "south"):
+            continue
+        other = narrow["pins"].get(name)
+        kept += 1
+        if other is None or other["xy"] != pin["xy"] or other["layers"] != pin["layers"]:
+            moved.append(name)
+    report(not moved, "pampas_rce pins in both outlines",
+           f"{kept} west, east and south pins at equal coordinates" if not moved else f"{len(moved)} moved, such as {moved[0]}")
+
+
+def check_scan(design, stitched, expected_chains, pass_through):
+    level = design["name"]
+    flops = [name for name, component in design["components"].items() if component["master"].startswith("DFF")]
+    scan = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    report(not flops and bool(scan), f"{level} scan flops", f"{len(scan)} scan flops, {len(flops)} plain flops")
+
+    # Map every pin to its net
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+    # Collect the scan enable tree from its port through buffers
+    enabled = set()
+    inverted = set()
+    pending = [(net_of.get(("PIN", "scan_en")), False)]
+    seen = set()
+    while pending:
+        net, flipped = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for component, pin in design["nets"][net]:
+            master = design["components"].get(component, {}).get("master", "")
+            if pin == "SE":
+                (inverted if flipped else enabled).add(component)
+            elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                pending.append((net_of.get((component, "Y")), flipped != master.startswith("INV")))
+    gates = [name for name, component in design["components"].items() if component["master"].startswith("ICG")]
+    loose = [name for name in list(scan) + gates if name not in enabled] + sorted(inverted)
+    report(not loose, f"{level} scan enable", f"{len(scan)} flops and {len(gates)} clock gates on scan_en"
+           if not loose else f"{len(loose)} without scan_en, such as {loose[0]}")
+
+    # Follow each chain from its input port through SI and QN, buffers and partitions
+    connected_si = [name for name in scan if (name, "SI") in net_of]
+    chains = 0
+    through = 0
+    inputs = [name for name in design["pins"] if name.startswith("scan_in")]
+    for port in inputs:
+        net = net_of.get(("PIN", port))
+        seen = set()
+        crossed = False
+        while net and net not in seen:
+            seen.add(net)
+            following = None
+            for component, pin in design["nets"][net]:
+                if component == "PIN" and pin.startswith("scan_out"):
+                    if crossed:
+                        through += 1
+                    else:
+                        chains += 1
+                    following = None
+                    break
+                if pin == "SI":
+                    following = net_of.get((component, "QN"))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(component, {}).get("master", "")):
+                    following = net_of.get((component, "Y"))
+                elif component in pass_through and pin.startswith("scan_in"):
+                    following = net_of.get((component, pin.replace("scan_in", "scan_out")))
+                    crossed = True
+            net = following
+    detail = f"{chains} own chains and {through} through partitions, of {expected_chains} scan_in ports"
+    if stitched:
+        report(chains + through == expected_chains, f"{level} scan chains", detail)
+    else:
+        report(chains == 0 and not connected_si, f"{level} scan chains",
+               f"not stitched yet, as the flow states: {len(connected_si)} SI pins joined, {detail}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--pipe", required=True)
+    parser.add_argument("--pipe-narrow", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--top-narrow", required=True)
+    parser.add_argument("--pipe-netlist", required=True)
+    args = parser.parse_args()
+    project = os.path.dirname(os.path.abspath(args.flow))
+
+    try:
+        masters = read_lefs()
+        print("check_floorplan: reading the placed DEFs", flush=True)
+        pipe = read_def(args.pipe)
+        pipe_narrow = read_def(args.pipe_narrow)
+        top = read_def(args.top)
+        top_narrow = read_def(args.top_narrow)
+        for design in (pipe, pipe_narrow, top, top_narrow):
+            if design.get("unplaced"):
+                raise ValueError(f"{design['path']}: {len(design['unplaced'])} unplaced components")
+        halo = [float(value) for value in outline(args.flow, "setting", "halo")]
+        utilization = dict(zip(*[iter(outline(args.flow, "setting", "utilization"))] * 2))
+        pipe_config = os.path.join(args.flow, "rce_pipe", "config.mk")
+        top_config = os.path.join(args.flow, "pampas_rce", "config.mk")
+    except (OSError, ValueError, AttributeError, subprocess.CalledProcessError) as error:
+        report(False, "inputs", f"cannot read the layout or the flow settings: {error}")
+        return 1
+
+    # Hold the partition to its floorplan
+    try:
+        check_outline_area(args.pipe_netlist, masters, float(outline(args.flow, "setting", "pipe_cell_area")[0]))
+    except OSError as error:
+        report(False, "rce_pipe outline area", f"cannot read the netlist: {error}")
+    pipe_rules = [(r"in_", "west"), (r"(out_|tbl_|cfg_|err_)", "east")]
+    for design, name in ((pipe, "base"), (pipe_narrow, "narrow")):
+        print(f"check_floorplan: rce_pipe {name}", flush=True)
+        core = [float(value) for value in outline(args.flow, "core_area", "rce_pipe", name)]
+        check_utilization(design, masters, core, float(utilization[name]), name)
+        check_pin_sides(design, pipe_rules, name)
+        check_halos(design, masters, halo, {"fakeram7_64x256", "fakeregfile_128x64"}, name)
+        check_taps(design, masters, name)
+    expected = 2 * int(outline(args.flow, "setting", "ways")[0]) + 2 * int(outline(args.flow, "setting", "flow_banks")[0])
+    check_rule_macros(pipe, pipe_narrow, masters, expected)
+
+    # Hold the top to its floorplan
+    top_rules = [(r"ing\d+_", "west"), (r"egr\d+_", "east")]
+    for design, partition, name in ((top, pipe, "base"), (top_narrow, pipe_narrow, "narrow")):
+        print(f"check_floorplan: pampas_rce {name}", flush=True)
+        sizes = dict(masters)
+        sizes["rce_pipe"] = {"size": (um(partition, partition["die"][2]), um(partition, partition["die"][3])), "class": "BLOCK"}
+        check_pin_sides(design, top_rules, name)
+        check_partitions(design, partition, name)
+        check_halos(design, sizes, halo, {"rce_pipe"}, name)
+        check_taps(design, sizes, name)
+    check_top_pins(top, top_narrow)
+
+    # Hold both levels to their routing layers and scan state
+    print("check_floorplan: layers and scan", flush=True)
+    for config, limits, design in ((pipe_config, "rce_pipe", pipe), (top_config, "pampas_rce", top)):
+        try:
+            expected = toml_setting(os.path.join(project, "signoff", f"{limits}.limits.toml"), "routing", "top_layer")
+            layer = make_setting(config, "MAX_ROUTING_LAYER")
+            stitched = make_setting(config, "SCAN_STITCHED") == "1"
+        except (OSError, ValueError) as error:
+            report(False, f"{limits} settings", str(error))
+            continue
+        report(layer == expected, f"{limits} top routing layer", f"flow {layer}, limits {expected}")
+        check_layers(design, expected)
+        pass_through = {name for name, component in design["components"].items() if component["master"] == "rce_pipe"}
+        scan_ports = len([name for name in design["pins"] if name.startswith("scan_in")])
+        check_scan(design, stitched, scan_ports, pass_through)
+
+    passed = sum(results)
+    failed = len(results) - passed
+    print(f"check_floorplan: {passed} passed, {failed} failed", flush=True)
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
