@@ -19,7 +19,7 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
    * - 1
      - The comparators read the key from the row bus, which is reloaded on the edge on which the macros sample. With lookups A and B in consecutive cycles, A's row is compared with B's key, so A misses, or hits falsely when B's key matches A's row.
      - high
-     - Each way has its own 328-bit key register, loaded from the row bus on the macros' sampling edge, and the compare reads only that register (1,968 registers a pipe).
+     - Each way has its own 328-bit key register, loaded from the row bus on the macros' sampling edge, and the compare reads only that register (2,296 registers a pipe at seven ways).
      - Bench: back-to-back lookups where the second key matches the first descriptor's row, at spacings of 1 to 6 cycles.
    * - 2
      - A single-cycle ``axi_clk`` strobe is seen by two ``clk`` edges, so a command runs twice, a beat lands in the wrong slot, or a clear wipes an event counted on the first edge.
@@ -44,7 +44,7 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
    * - 6
      - Only the pipes had the delayed reset, so a descriptor in the first cycle after ``rst_n`` rose was captured by the west retiming and then cleared in S1, with no result.
      - medium
-     - The retiming columns, spine and sequencer leave reset from taps of the same depth as the pipes, and the specification states the three-cycle window with no result.
+     - The retiming columns, spine and sequencer leave reset from taps of the same depth as the pipes, and the specification states the window of four cycles with no result.
      - Bench: a descriptor in every cycle of the window and in the first cycle after it.
    * - 7
      - Lookups during initialization read rows that were not yet cleared, giving parity errors and ``irq`` after every reset, and unknown hit and write enables in four-state simulation.

@@ -138,8 +138,8 @@ A descriptor is taken in every cycle in which ``ingN_valid`` is high. There is
 no backpressure. The sender must keep to at most five descriptors in any six
 consecutive ``clk`` cycles. A sixth descriptor in six consecutive cycles is
 still processed, and is counted as a contract error (see Errors). While the
-core is in reset, and in the three cycles after ``rst_n`` rises, descriptors
-are ignored and give no result. From the fourth cycle on, every descriptor
+core is in reset, and in the four cycles after ``rst_n`` rises, descriptors
+are ignored and give no result. From the fifth cycle on, every descriptor
 gives exactly one result.
 
 .. list-table:: Descriptor
@@ -637,7 +637,7 @@ Resets
      - window after release
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - descriptors in the first 3 cycles after ``rst_n`` rises get no result; the core is ready once every pipe has initialized (at most 800 ``clk`` cycles after ``rst_n`` rises, under a full descriptor load)
+     - descriptors in the first 4 cycles after ``rst_n`` rises get no result; the core is ready once every pipe has initialized (at most 800 ``clk`` cycles after ``rst_n`` rises, under a full descriptor load)
    * - ``axi_rst_n``
      - 32 ``axi_clk`` cycles
      - an AXI request can be given in the first ``axi_clk`` cycle after release

@@ -5,7 +5,7 @@ Pampas-RCE reclassifies NSH packets that return from service functions and
 rewrites their service path. It serves the eight 800GbE ports of a
 service-function proxy chip with eight identical pipes. Each pipe takes one
 432-bit descriptor per cycle on at most five cycles of six, looks its inner
-five-tuple, path identifier and service index up in six ways of exact-match
+five-tuple, path identifier and service index up in seven ways of exact-match
 rules, follows the winning rule to a per-flow entry that pins the flow's new
 path, and returns a 128-bit result ten cycles later. The block is built in
 ASAP7 for a 1.43 GHz core clock (700 ps) and is signed off at SS, 0.63 V,
@@ -149,8 +149,8 @@ the rest zero) for a lookup, or with the staged entry and its generated
 parity for a rule write, and feeds the macros' write data and every way's key
 register. Because the row bus is reloaded on the edge where the macros sample
 it, the comparators take the key from the way's own 328-bit key register,
-which is loaded from the row bus on that same edge. This costs 1,968
-registers a pipe at six ways.
+which is loaded from the row bus on that same edge. This costs 2,296
+registers a pipe at seven ways.
 
 The compare, the valid check and the parity check (24 groups of 16 bits)
 stand beside each way's macros, so only a hit bit, a parity-error bit and the
@@ -302,13 +302,16 @@ Both resets are active low and synchronous, because ASAP7's scan flops have no
 reset pin. ``rst_n`` resets the ``clk`` side and ``axi_rst_n`` the
 ``axi_clk`` side.
 
-``rst_n`` reaches every ``clk`` register through three register stages: one
-in the south strip, one in each partition row, and the third beside the
-logic that it resets (inside the pipe, its registered ``rst_n`` input). Every
-``clk`` register therefore leaves reset on the same edge. A descriptor
-presented in the three cycles after ``rst_n`` rises is captured by T0 while
-T0 is still reset, and gets no result. Each descriptor from the fourth cycle
-on gets its result.
+``rst_n`` reaches every ``clk`` register through four register stages: one
+in the south strip beside the pin, one half way up the west column, one in
+each partition row, and the fourth beside the logic that it resets (inside
+the pipe, its registered ``rst_n`` input). The south strip's own logic takes
+its reset through four stages inside the strip. Every ``clk`` register
+therefore leaves reset on the same edge. The middle stage is there because
+the north row lies about 1 mm from the pin, more than the 700 ps period
+allows for a repeated wire. A descriptor presented in the four cycles after
+``rst_n`` rises is captured by T0 while T0 is still reset, and gets no
+result. Each descriptor from the fifth cycle on gets its result.
 
 ``axi_rst_n`` is registered once on ``axi_clk``. While it is asserted the
 AXI ready outputs are low. The ``clk`` side sees its registered value as a
@@ -330,7 +333,7 @@ asserted until the resets are released.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must be low for at least 16 ``clk`` cycles. Three are needed to
+``rst_n`` must be low for at least 16 ``clk`` cycles. Four are needed to
 pass the reset pipeline, one more to clear every register behind it, and two
 ``axi_clk`` cycles (four ``clk`` cycles) for the register file to see the
 core leave ready and abort a busy command. The rest is margin.
@@ -368,21 +371,33 @@ Sizes
    * - rate per pipe
      - 1.19 G descriptors/s
      - 5/6 of 1.43 GHz
+   * - ways
+     - 7
+     - ``WAYS``, the count whose synthesized partition comes nearest the planned 36,000 cells (see the runs)
    * - rule capacity
-     - 384 a pipe
-     - 64 rows x six ways
+     - 448 a pipe
+     - 64 rows x seven ways
    * - rule macros a pipe
-     - 12
+     - 14
      - two 64x256 macros a way
    * - flow macros a pipe
      - 8
      - four banks, two 128x64 macros wide
    * - macro area a pipe
-     - 20,920 um2
-     - 12 x 33.25 x 46.8 + 8 x 8.36 x 33.6
+     - 24,033 um2
+     - 14 x 33.25 x 46.8 + 8 x 8.36 x 33.6
+   * - macros in all
+     - 176
+     - 8 x (14 + 8)
    * - key registers a pipe
-     - 1,968
-     - 6 x 328
+     - 2,296
+     - 7 x 328
+   * - partition outline
+     - 376.3 x 131.2 um, narrow 376.3 x 126.4 um
+     - macro area plus synthesized cell area at 56% (narrow 58%), width from seven way columns of 44.1 um taking 82% of it
+   * - top outline
+     - 402.8 x 1,146.4 um, narrow 402.8 x 1,100.5 um
+     - eight partitions, seven channels of 8 um (narrow 7 um), a 36 um south strip, 12 um and 10 um columns
    * - latency
      - 10 cycles
      - T0, S1 to S8, T9
@@ -393,7 +408,11 @@ Sizes
 Floorplan, clock and power
 --------------------------
 
-The top is a rectangle about 3.5 times as tall as it is wide. Descriptors
+The top is a rectangle 2.85 times as tall as it is wide. The requirements
+ask for about 3.5, but the synthesized logic is about half of the first
+estimate, and at the 56% starting utilization that the requirements also set
+the partitions come out wider and shorter than planned. The outline follows
+the utilization. Descriptors
 enter on the west edge and results leave on the east edge. Clocks, resets,
 scan and AXI4-Lite are on the south edge, and no pin is on the north edge.
 The eight partitions are stacked from pipe 0 at the south to pipe 7 at the
@@ -402,12 +421,12 @@ north, with channels of 8 um between them (7 um in the narrow outline), a
 control strip at the south. West and east top pins are placed once, for both
 outlines: pipe N's pins lie in the span that its partition covers in both.
 
-Inside a partition the data flows west to east. The way columns fill the west
-80% of the width, each with macro A in the north row and macro B in the south
+Inside a partition the data flows west to east. The seven way columns fill the west
+82% of the width, each with macro A in the north row and macro B in the south
 row, pins facing west onto a compare channel of about 10 um. The macro rows
-are placed for the narrow core in both outlines, so the band between them is
-41 um tall in both, and the base outline has a strip of plain rows about 5 um
-tall north of the A row. The band carries the capture registers, the hash,
+are placed for the narrow core in both outlines, so the band between them has
+the same height in both, and the base outline has a strip of plain rows about
+5 um tall north of the A row. The band carries the capture registers, the hash,
 the row bus and the index registers from the west, and the way select at its
 east end. The east zone holds the flow bank (four columns of two macros, pins
 west), the update and rewrite logic, and the result registers at the east

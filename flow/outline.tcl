@@ -11,7 +11,7 @@ namespace eval outline {
   # Standard-cell area of the synthesized rce_pipe by the cells' LEF sizes,
   # macros left out, um2. Set it again from each new synthesis until the RTL
   # is frozen; the floorplan check compares it with the netlist.
-  variable pipe_cell_area 3285.6
+  variable pipe_cell_area 3574.4
 
   # macros of one pipe
   variable rule_macro {33.25 46.8}
@@ -20,7 +20,7 @@ namespace eval outline {
   variable utilization {base 0.56 narrow 0.58}
 
   # partition columns: the way columns take the west share of the width
-  variable way_share 0.8
+  variable way_share 0.82
   variable way_pitch 44.064
   variable compare_channel 10.8
   variable flow_gap 8.64

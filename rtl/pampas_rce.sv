@@ -84,7 +84,9 @@ module pampas_rce
   localparam int TOP_CHAINS = TOP_CLK_CHAINS + TOP_AXI_CHAINS;
 
   logic                          reset_pin_n;
+  logic                          reset_middle_n;
   logic                          reset_strip_n;
+  logic                          reset_strip_late_n;
   logic                          reset_sequencer_n;
   logic                          reset_errors_n;
   logic                          row_reset_n [PIPES];
@@ -174,16 +176,31 @@ module pampas_rce
     .rst_out_n (reset_strip_n)
   );
 
-  rce_reset_stage u_reset_sequencer (
+  rce_reset_stage u_reset_strip_late (
     .clk       (clk),
     .rst_in_n  (reset_strip_n),
+    .rst_out_n (reset_strip_late_n)
+  );
+
+  rce_reset_stage u_reset_sequencer (
+    .clk       (clk),
+    .rst_in_n  (reset_strip_late_n),
     .rst_out_n (reset_sequencer_n)
   );
 
   rce_reset_stage u_reset_errors (
     .clk       (clk),
-    .rst_in_n  (reset_strip_n),
+    .rst_in_n  (reset_strip_late_n),
     .rst_out_n (reset_errors_n)
+  );
+
+  // Stage the reset once more half way up the west column. The south strip
+  // is about 1 mm from the north row, more than one cycle of repeated wire,
+  // so the rows take the reset from this middle stage instead of the pin stage.
+  rce_reset_stage u_reset_middle (
+    .clk       (clk),
+    .rst_in_n  (reset_pin_n),
+    .rst_out_n (reset_middle_n)
   );
 
   // Retime the register file's reset onto clk once, so that the clk side
@@ -348,7 +365,7 @@ module pampas_rce
     // stage the reset in the row
     rce_reset_stage u_reset_row (
       .clk       (clk),
-      .rst_in_n  (reset_pin_n),
+      .rst_in_n  (reset_middle_n),
       .rst_out_n (row_reset_n[n])
     );
 

@@ -3,7 +3,7 @@
 package rce_pkg;
 
   // sizing
-  parameter int WAYS = 6;
+  parameter int WAYS = 7;
   parameter int PIPES = 8;
   parameter int RULE_ROWS = 64;
   parameter int FLOWS = 512;
@@ -127,7 +127,7 @@ package rce_pkg;
   parameter int AGE_UNIT = 64;
 
   // resets and scan
-  parameter int RESET_DEPTH = 3;
+  parameter int RESET_DEPTH = 4;
   parameter int PIPE_CHAINS = 6;
   parameter int TOP_CLK_CHAINS = 7;
   parameter int TOP_AXI_CHAINS = 1;
