@@ -1,0 +1,148 @@
+# Pampas-RCE build
+
+SHELL := bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+export FLOW_HOME
+
+BUILD := $(CURDIR)/build
+SYNTH_DIR := $(BUILD)/synth
+SIGNOFF_DIR := $(BUILD)/signoff
+CI_DIR := $(BUILD)/ci
+
+# sources, the package first
+PACKAGE := rtl/rce_pkg.sv
+RTL_FILES := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# slow corner Liberty, the first threshold voltage giving flops and clock
+# buffers, then the macros' typical views
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT ?= LVT
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeregfile_128x64.lib
+SYNTH_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+
+# Cells kept out of synthesis. The kit's own list comes first. DFFHQx4 and the
+# other flops without a scan twin are barred too, so that every register maps
+# to DFFHQN and the flow can swap it for SDFH. Scan flops come in later.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+include tools/tools.mk
+
+# Netlists and constraints that the flow reads
+PIPE_NETLIST := $(SYNTH_DIR)/rce_pipe/rce_pipe.v
+TOP_NETLIST := $(SYNTH_DIR)/pampas_rce/pampas_rce.v
+PIPE_SDC := $(CURDIR)/constraints/rce_pipe.func.sdc
+TOP_SDC := $(CURDIR)/constraints/pampas_rce.func.sdc
+
+# synthesis of the partition
+PIPE_MODES := constraints/rce_pipe.func.sdc constraints/rce_pipe.shift.sdc
+
+synth-rce_pipe: $(PIPE_NETLIST)
+
+$(PIPE_NETLIST): $(RTL_FILES) $(PIPE_MODES) tools/synth.tcl
+	$(call synthesize,rce_pipe,$(RTL_FILES),$(PIPE_SDC),$(@D),,rst_n)
+	@cp $(PIPE_MODES) $(@D)/
+
+# synthesis of the top, with the partition as a black box
+TOP_MODES := constraints/pampas_rce.func.sdc constraints/pampas_rce.shift.sdc
+
+synth-pampas_rce: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(RTL_FILES) $(TOP_MODES) tools/synth.tcl
+	$(call synthesize,pampas_rce,$(RTL_FILES),$(TOP_SDC),$(@D),rce_pipe,rst_n axi_rst_n)
+	@cp $(TOP_MODES) $(@D)/
+
+synth: synth-rce_pipe synth-pampas_rce
+
+# Synthesize the partition at each way count from a copy of the package, to
+# size it. The package in rtl/ is never edited here.
+WAYS_VALUES := 2 3 4 5 6 7
+
+$(SYNTH_DIR)/ways/%/rce_pkg.sv: $(PACKAGE)
+	@mkdir -p $(@D)
+	@sed -E 's/(parameter int WAYS = )[0-9]+;/\1$*;/' $< > $@
+	@grep -q "parameter int WAYS = $*;" $@
+
+.SECONDARY: $(foreach ways,$(WAYS_VALUES),$(SYNTH_DIR)/ways/$(ways)/rce_pkg.sv)
+
+$(SYNTH_DIR)/ways/%/rce_pipe.v: $(SYNTH_DIR)/ways/%/rce_pkg.sv $(RTL_FILES) $(PIPE_SDC) tools/synth.tcl
+	$(call synthesize,rce_pipe,$< $(filter-out $(PACKAGE),$(RTL_FILES)),$(PIPE_SDC),$(@D),,rst_n)
+
+ways: $(foreach ways,$(WAYS_VALUES),$(SYNTH_DIR)/ways/$(ways)/rce_pipe.v)
+	@printf "%-6s %10s %10s %12s %10s\n" WAYS cells registers area_um2 wns_ps
+	@for ways in $(WAYS_VALUES); do \
+	  awk -v ways=$$ways '{value[$$1] = $$2} END {printf "%-6s %10s %10s %12s %10s\n", ways, \
+	    value["cells"], value["registers"], value["area_um2"], value["setup_wns_ps"]}' \
+	    $(SYNTH_DIR)/ways/$$ways/summary.txt; \
+	done
+
+# simulation of the top-level testbench on the RTL
+BENCH_FILES := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+  $(RTL_FILES) tb/rce_model.sv $(filter-out tb/rce_model.sv tb/pampas_rce_tb.sv,$(sort $(wildcard tb/rce_tb_*.sv))) \
+  tb/pampas_rce_tb.sv
+SIM_PLUSARGS ?=
+SIM_DIR ?= $(BUILD)/sim
+
+sim:
+	$(call simulate,pampas_rce_tb,$(BENCH_FILES),$(SIM_PLUSARGS),$(SIM_DIR)/pampas_rce_tb.log)
+
+# four-state reset check
+xcheck:
+	tools/xcheck.sh
+
+# equivalence of the synthesized partition with its RTL
+EQUIV_DIR ?= $(BUILD)/equiv
+
+equiv-rce_pipe: $(PIPE_NETLIST)
+	$(call prove,rce_pipe,$(RTL_FILES),$<,$(EQUIV_DIR)/rce_pipe,,clk,)
+
+# sign-off
+signoff-bench:
+	signoff run signoff/pampas_rce.toml -j 4 --only lock,design,bench --out $(SIGNOFF_DIR)/ci-bench
+
+validate:
+	signoff lock
+	signoff validate signoff/rce_pipe.toml
+	signoff validate signoff/pampas_rce.toml
+
+-include flow/flow.mk
+
+# Early checks of constraints and taps on the placed base outline of each
+# level, as the flow writes it.
+PLACED_DEF_rce_pipe := $(call flow_work,rce_pipe,base)/placed.def
+PLACED_DEF_pampas_rce := $(call flow_work,pampas_rce,base)/placed.def
+
+early-rce_pipe: $(PLACED_DEF_rce_pipe)
+	signoff run signoff/rce_pipe.toml --early $< --out $(SIGNOFF_DIR)/ci-early-rce_pipe
+
+early-pampas_rce: $(PLACED_DEF_pampas_rce)
+	signoff run signoff/pampas_rce.toml --early $< --out $(SIGNOFF_DIR)/ci-early-pampas_rce
+
+# Continuous integration. Every step runs, also after a failure, and its log
+# goes to build/ci. A step that cannot run fails.
+CI_STEPS := signoff-bench synth-rce_pipe synth-pampas_rce floorplan place narrow \
+  early-rce_pipe early-pampas_rce check-floorplan
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "PASS $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
+	  else \
+	    tail -n 40 $(CI_DIR)/$$step.log; \
+	    echo "FAIL $$step ($$((SECONDS - start)) s), log in $(CI_DIR)/$$step.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+  early-rce_pipe early-pampas_rce ci

@@ -1,0 +1,97 @@
+include = "signoff/pampas_rce.limits.toml"
+design = "design.json"
+
+# clk and axi_clk come from one clock controller, axi_clk divided by two with
+# rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/pampas_rce/pampas_rce.v"
+def = "build/pampas_rce/final.def"
+gds = "build/pampas_rce/final.gds"
+
+# resets, registered once behind their pins
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 0.7]
+
+# scan chains, half the shift period on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan ports carry nothing in func, so a tenth of the period serves.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.07]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.07]
+
+# functional ports keep their budgets on the shift clocks
+[[timing.port]]
+name = "ing*"
+modes = ["shift"]
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "egr*"
+modes = ["shift"]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.7]
+
+# port environment of the Pampas-RCE specification
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pampas_rce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pampas_rce.shift.sdc"]
+
+# The partition, placed eight times. Its power at the top is that of its own
+# sign-off run, the 60 mW of its macros included, so no macro_mw is set here.; its RTL stays in the design
+[[macro]]
+name = "rce_pipe"
+lef = "build/rce_pipe/abstract/rce_pipe.lef"
+gds = "build/rce_pipe/final.gds"
+lib = { slow = "build/rce_pipe/abstract/rce_pipe_slow.lib", typical = "build/rce_pipe/abstract/rce_pipe_typical.lib", fast = "build/rce_pipe/abstract/rce_pipe_fast.lib" }
+
+# memories inside the partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
