@@ -34,7 +34,7 @@ flow_make = flock $(BUILD_DIR)/.layout.lock $(MAKE) --no-print-directory -f $(FL
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   PIPE_NETLIST=$(PIPE_NETLIST) PIPE_SDC=$(PIPE_SDC) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  PIPE_ABSTRACT_DIR=$(call flow_work,rce_pipe,$(2))/abstract \
+  PIPE_ABSTRACT_DIR=$(if $(3),$(3),$(call flow_work,rce_pipe,$(2))/abstract) \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.v \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.sdc
 
@@ -46,6 +46,7 @@ flow_copy_pampas_rce = awk '/^ *module +rce_pipe *[(;]/ {skip = 1} !skip {print}
 FLOORPLAN_SCRIPTS = $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl \
   $(FLOW_DIR)/taps.tcl
 PLACE_SCRIPTS = $(FLOW_DIR)/place_repair.tcl
+CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl
 PIPE_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/pipe_macros.tcl $(FLOW_DIR)/pipe_pdn.tcl
 TOP_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/top_macros.tcl $(FLOW_DIR)/top_pdn.tcl
 
@@ -77,39 +78,88 @@ floorplan-$(1)-$(2): $(call flow_results,$(1),$(2))/2_floorplan.odb
 place-$(1)-$(2): $(call flow_work,$(1),$(2))/placed.def $(call flow_reports,$(1),$(2))/place_summary.txt
 endef
 
-# Partition views for the top, each corner in a session of its own, one after another
-define flow_abstract
-$(call flow_work,rce_pipe,$(1))/abstract/rce_pipe_slow.lib: $(call flow_results,rce_pipe,$(1))/3_place.odb $(FLOW_DIR)/write_abstract.tcl
-	@echo "flow: rce_pipe $(1): slow view and LEF"
-	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=3_abstract_slow CORNER=WC ABSTRACT_DIR=$(call flow_work,rce_pipe,$(1))/abstract
+# Stages from the clock tree to the GDS: $(1) level, $(2) outline, $(3) partition
+# views that these stages read instead of the placed ones, $(4) the files of those views
+define flow_closing
+$(call flow_results,$(1),$(2))/4_cts.odb: $(call flow_results,$(1),$(2))/3_place.odb $(CTS_SCRIPTS) $(4)
+	@echo "flow: $(1) $(2): clock tree"
+	$(call flow_make,$(1),$(2),$(3)) do-cts
 
-$(call flow_work,rce_pipe,$(1))/abstract/rce_pipe.lef: $(call flow_work,rce_pipe,$(1))/abstract/rce_pipe_slow.lib
+$(call flow_results,$(1),$(2))/5_1_grt.odb: $(call flow_results,$(1),$(2))/4_cts.odb
+	@echo "flow: $(1) $(2): global route"
+	$(call flow_make,$(1),$(2),$(3)) do-5_1_grt
 
-$(call flow_work,rce_pipe,$(1))/abstract/rce_pipe_typical.lib: $(call flow_results,rce_pipe,$(1))/3_place.odb $(FLOW_DIR)/write_abstract.tcl \
-  | $(call flow_work,rce_pipe,$(1))/abstract/rce_pipe_slow.lib
-	@echo "flow: rce_pipe $(1): typical view"
-	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=3_abstract_typical CORNER=TC ABSTRACT_DIR=$(call flow_work,rce_pipe,$(1))/abstract
+$(call flow_results,$(1),$(2))/5_route.odb: $(call flow_results,$(1),$(2))/5_1_grt.odb
+	@echo "flow: $(1) $(2): detailed route"
+	$(call flow_make,$(1),$(2),$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_work,rce_pipe,$(1))/abstract/rce_pipe_fast.lib: $(call flow_results,rce_pipe,$(1))/3_place.odb $(FLOW_DIR)/write_abstract.tcl \
-  | $(call flow_work,rce_pipe,$(1))/abstract/rce_pipe_typical.lib
-	@echo "flow: rce_pipe $(1): fast view"
-	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=3_abstract_fast CORNER=BC ABSTRACT_DIR=$(call flow_work,rce_pipe,$(1))/abstract
+$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(FLOW_DIR)/layer_rc.tcl
+	@echo "flow: $(1) $(2): final report and GDS"
+	$(call flow_make,$(1),$(2),$(3)) do-finish do-gds
+
+$(call flow_reports,$(1),$(2))/%_summary.txt: $(call flow_results,$(1),$(2))/%.odb $(FLOW_DIR)/report_stage.tcl
+	@echo "flow: $(1) $(2): timing report of $$*"
+	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=$$*_report REPORT_STAGE=$$*
+
+.PHONY: cts-$(1)-$(2) grt-$(1)-$(2) route-$(1)-$(2) final-$(1)-$(2)
+cts-$(1)-$(2): $(call flow_results,$(1),$(2))/4_cts.odb $(call flow_reports,$(1),$(2))/4_cts_summary.txt
+grt-$(1)-$(2): $(call flow_results,$(1),$(2))/5_1_grt.odb $(call flow_reports,$(1),$(2))/5_1_grt_summary.txt
+route-$(1)-$(2): $(call flow_results,$(1),$(2))/5_route.odb $(call flow_reports,$(1),$(2))/5_route_summary.txt
+final-$(1)-$(2): $(call flow_results,$(1),$(2))/6_final.gds $(call flow_reports,$(1),$(2))/6_final_summary.txt
 endef
 
-pipe_views = $(addprefix $(call flow_work,rce_pipe,$(1))/abstract/,rce_pipe.lef rce_pipe_slow.lib rce_pipe_typical.lib rce_pipe_fast.lib)
+# Partition views for the top from one stage, each corner in a session of its
+# own, one after another: $(1) outline, $(2) stage, $(3) view folder. CORNERS is
+# cleared, because with both corners loaded the fast view would get the slow
+# clock-to-output.
+define flow_abstract
+$(3)/rce_pipe_slow.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(FLOW_DIR)/write_abstract.tcl
+	@echo "flow: rce_pipe $(1): slow view and LEF from $(2)"
+	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_abstract_slow CORNER=WC CORNERS= ABSTRACT_STAGE=$(2) ABSTRACT_DIR=$(3)
+
+$(3)/rce_pipe.lef: $(3)/rce_pipe_slow.lib
+
+$(3)/rce_pipe_typical.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(FLOW_DIR)/write_abstract.tcl \
+  | $(3)/rce_pipe_slow.lib
+	@echo "flow: rce_pipe $(1): typical view from $(2)"
+	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_abstract_typical CORNER=TC CORNERS= ABSTRACT_STAGE=$(2) ABSTRACT_DIR=$(3)
+
+$(3)/rce_pipe_fast.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(FLOW_DIR)/write_abstract.tcl \
+  | $(3)/rce_pipe_typical.lib
+	@echo "flow: rce_pipe $(1): fast view from $(2)"
+	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_abstract_fast CORNER=BC CORNERS= ABSTRACT_STAGE=$(2) ABSTRACT_DIR=$(3)
+endef
+
+# Placed views let the top start early. The top's clock tree and later stages
+# read the views of the finished partition, or of its clock tree where
+# PIPE_VIEW_STAGE says so.
+PIPE_VIEW_STAGE ?= 6_final
+pipe_view_dir = $(call flow_work,rce_pipe,$(1))/$(if $(2),abstract_$(2),abstract)
+pipe_views = $(addprefix $(call pipe_view_dir,$(1),$(2))/,rce_pipe.lef rce_pipe_slow.lib rce_pipe_typical.lib rce_pipe_fast.lib)
 
 $(foreach outline,base narrow,$(eval $(call flow_level,rce_pipe,$(outline),$(PIPE_NETLIST),$(PIPE_SDC),$(PIPE_FLOORPLAN_SCRIPTS),)))
-$(foreach outline,base narrow,$(eval $(call flow_abstract,$(outline))))
+$(foreach outline,base narrow,$(eval $(call flow_abstract,$(outline),3_place,$(call pipe_view_dir,$(outline)))))
 $(foreach outline,base narrow,$(eval $(call flow_level,pampas_rce,$(outline),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_SCRIPTS),$(call pipe_views,$(outline)))))
 
+$(eval $(call flow_closing,rce_pipe,base,,))
+$(eval $(call flow_abstract,base,$(PIPE_VIEW_STAGE),$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE))))
+$(eval $(call flow_closing,pampas_rce,base,$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE)),$(call pipe_views,base,$(PIPE_VIEW_STAGE))))
+
 # Targets for both levels
-.PHONY: floorplan place narrow check-floorplan layout-images
+.PHONY: floorplan place narrow check-floorplan layout-images pipe-views cts route final
 floorplan: floorplan-rce_pipe-base floorplan-pampas_rce-base
 place: place-rce_pipe-base $(call pipe_views,base) place-pampas_rce-base
 narrow: place-rce_pipe-narrow $(call pipe_views,narrow) place-pampas_rce-narrow
+
+# Partition from the clock tree to the GDS, base outline
+cts: cts-rce_pipe-base
+route: route-rce_pipe-base
+final: final-rce_pipe-base
+pipe-views: $(call pipe_views,base,$(PIPE_VIEW_STAGE))
 
 PLACED_DEFS = $(foreach outline,base narrow,$(foreach level,rce_pipe pampas_rce,$(call flow_work,$(level),$(outline))/placed.def))
 

@@ -23,8 +23,14 @@ namespace eval outline {
   variable way_share 0.82
   variable way_pitch 44.064
   variable compare_channel 10.8
-  variable flow_gap 8.64
-  variable flow_pitch 13.77
+  # The flow macros' pins are 24 nm wide at the west edge, and the router
+  # reaches them cleanly only where an M3 and an M5 track both run through
+  # them. Every column therefore starts on a site that is odd and 5 or 7 in
+  # eight, and the pitch is a whole number of block grids, 33, which also
+  # keeps each column's pins 0.9 um or more from the M5 strap pairs. Columns
+  # off that phase left the router 650 to 900 faults at their pins.
+  variable flow_gap 7.722
+  variable flow_pitch 14.256
   variable halo {1.08 0.54}
   variable top_clearance 0.54
   variable min_band 24.0

@@ -41,6 +41,26 @@ them empty.
      -
      - 2,533
      - `First synthesis of both levels <synth_first.rst>`_
+   * - synthesis, 7 ways
+     - ``rce_pipe``
+     - synthesis
+     - -12.0
+     - -2,711
+     -
+     -
+     -
+     - 27,020
+     - `Synthesis at seven ways <synth_seven_ways.rst>`_
+   * - synthesis, 7 ways
+     - ``pampas_rce``
+     - synthesis
+     - +1.7
+     - -9
+     -
+     -
+     -
+     - 2,533
+     - `Synthesis at seven ways <synth_seven_ways.rst>`_
    * - way count 2 to 7
      - ``rce_pipe``
      - synthesis
@@ -60,8 +80,55 @@ them empty.
      -
      -
      -
-     - `Early checks of the constraints on the synthesized netlists <early_constraints.rst>`_
+     - `Early checks of the constraints <early_constraints.rst>`_
+   * - early checks on the placed base outline
+     - both
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Early checks of the constraints <early_constraints.rst>`_
+   * - first clock tree and route
+     - ``rce_pipe``
+     - detailed route
+     - +12.3
+     - 0
+     - +11.3
+     - 0
+     - 917
+     - 4,922
+     - `First clock tree and route of the partition <pipe_route_first.rst>`_
+   * - flow bank on the track phase
+     - ``rce_pipe``
+     - GDS
+     - +20.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,965
+     - `First clock tree and route of the partition <pipe_route_first.rst>`_
+   * - first clock tree
+     - ``pampas_rce``
+     - clock tree
+     - -194.2
+     - -11,609
+     - -98.0
+     -
+     -
+     - 4,470
+     - `First clock tree of the top <top_clock_first.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
 than the WNS of the layout estimate beside it.
+
+From the clock tree on, hold WNS is the worse of the slow and the fast
+corner, and setup WNS and TNS are those of the slow corner. A layout run's
+slack is that of its last stage, on global routes up to detailed routing
+and on extracted wires after it, and its area is the standard-cell area.
+Overflow counts the tracks over the full capacity of the global-route
+grid, and DRC the router's violations after detailed routing.

@@ -1,5 +1,5 @@
-Early checks of the constraints on the synthesized netlists
-===========================================================
+Early checks of the constraints
+===============================
 
 The constraints of both modes were first held to the sign-off limits on the
 synthesized netlists, before any layout existed::
@@ -68,10 +68,36 @@ to the south edge in a mode where they carry nothing.
 
 Both levels end with ``SIGNOFF PARTIAL``, the best that an early run gives.
 
+Placed layouts
+--------------
+
+The same checks were then run on the placed base outline of each level, at
+seven ways, with the partition's placed timing view at the top. Both passed,
+taps included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``placement`` (taps)
+     - ``sdc``
+     - ``constrained``
+     - ``exceptions``
+   * - ``rce_pipe``
+     - 2 of 2, 25,482 cells
+     - 20 of 20
+     - 19 of 19
+     - 3 of 3
+   * - ``pampas_rce``
+     - 2 of 2, 23,621 cells
+     - 21 of 21
+     - 19 of 19
+     - 3 of 3
+
 What was not checked
 --------------------
 
-The early run of the top had no timing view of the partition, so the paths
-into and out of the eight partitions, and the scan outputs that they drive,
-were not judged. The scan chains are not stitched yet either. Both are judged
-again by the early runs on the placed layouts in CI.
+The scan chains are not stitched yet, so the scan inputs of the flops drive
+nothing and were not judged (6,187 in the partition, 6,699 at the top), nor
+whether the scan outputs have a path. The early runs of CI repeat these checks
+at every landing.

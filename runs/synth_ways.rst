@@ -61,10 +61,11 @@ nearest to 36,000. Six ways give 18,658. The plan's figure rested on an
 estimate of the logic, and the RTL is about half of it at every way count.
 
 Moving from 6 to 7 ways changes more than the cell count. A pipe then holds 22
-macros (14 rule macros), the key registers grow to 2,296, the macro area of a
-pipe rises by 3,112 um2, and the partition's way columns no longer fit the
-330 um width of the floorplan with six columns of 44 um. The setting stays in
-the constants package, and the layout has so far been made for six ways.
+macros (14 rule macros), the key registers grow to 2,296, and the macro area
+of a pipe rises by 3,112 um2. The partition's outline is therefore derived
+from the way count and the synthesized area. The constants package now sets
+``WAYS`` to 7, and `Synthesis at seven ways <synth_seven_ways.rst>`_ gives the
+netlists that the layout reads.
 
 What was not checked
 --------------------

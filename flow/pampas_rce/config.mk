@@ -61,5 +61,19 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# Timing at the slow and the fast corner in every stage, each corner with the
+# partition's own view
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PIPE_ABSTRACT_DIR)/rce_pipe_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PIPE_ABSTRACT_DIR)/rce_pipe_fast.lib
+export HOLD_SLACK_MARGIN = 10
+
+# Repair after the tree in the hook, once the SDC has been read again: the port
+# budgets count from the mean clock arrival, which only the built tree gives.
+export TIMING_SDC = $(TOP_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
