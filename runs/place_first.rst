@@ -87,6 +87,11 @@ The partition's utilization is counted over the core with macros and taps,
 from a start of 56% (base) and 58% (narrow). The top's counts the eight
 partitions as macros.
 
+Later runs time placement at both corners and move the flow-bank columns
+(`First clock tree and route of the partition <pipe_route_first.rst>`_), so the partition's
+base placement now reads +39.4 ps and 2.5% SLVT; the table above is the run
+described here.
+
 What was not checked
 --------------------
 
