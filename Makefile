@@ -125,7 +125,7 @@ early-pampas_rce: $(PLACED_DEF_pampas_rce)
 
 # Continuous integration. Every step runs, also after a failure, and its log
 # goes to build/ci. A step that cannot run fails.
-CI_STEPS := signoff-bench synth-rce_pipe synth-pampas_rce floorplan place narrow \
+CI_STEPS := signoff-bench xcheck synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place narrow \
   early-rce_pipe early-pampas_rce check-floorplan
 
 ci:
