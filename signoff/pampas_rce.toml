@@ -7,8 +7,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/pampas_rce/pampas_rce.v"
-def = "build/pampas_rce/final.def"
-gds = "build/pampas_rce/final.gds"
+def = "build/pampas_rce/results/asap7/pampas_rce/base/6_final.def"
+gds = "build/pampas_rce/results/asap7/pampas_rce/base/6_final.gds"
 
 # resets, registered once behind their pins
 [[timing.port]]
@@ -78,7 +78,7 @@ sdc = ["constraints/pampas_rce.shift.sdc"]
 [[macro]]
 name = "rce_pipe"
 lef = "build/rce_pipe/abstract/rce_pipe.lef"
-gds = "build/rce_pipe/final.gds"
+gds = "build/rce_pipe/results/asap7/rce_pipe/base/6_final.gds"
 lib = { slow = "build/rce_pipe/abstract/rce_pipe_slow.lib", typical = "build/rce_pipe/abstract/rce_pipe_typical.lib", fast = "build/rce_pipe/abstract/rce_pipe_fast.lib" }
 
 # memories inside the partition

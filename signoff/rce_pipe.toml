@@ -3,8 +3,8 @@ design = "designs/rce_pipe.json"
 
 [files]
 synth = "build/synth/rce_pipe/rce_pipe.v"
-def = "build/rce_pipe/final.def"
-gds = "build/rce_pipe/final.gds"
+def = "build/rce_pipe/results/asap7/rce_pipe/base/6_final.def"
+gds = "build/rce_pipe/results/asap7/rce_pipe/base/6_final.gds"
 
 # Partition budgets. Every port is registered next to its pin on both sides
 # of the boundary, so each side gets half the period.
