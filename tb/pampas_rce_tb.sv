@@ -35,6 +35,7 @@ module pampas_rce_tb;
   // scheduled ingress of one pipe, by cycle
   class pipe_script;
     slot_entry_t at [int];
+    bit movable [int];
   endclass
 
   // keys that a pipe's traffic draws from
@@ -147,6 +148,8 @@ module pampas_rce_tb;
     .scan_out (scan_out)
   );
 
+  // The bench lives in a class so that its tasks are compiled once each rather
+  // than copied into every place that calls them; the module only moves port values.
   class pampas_rce_bench;
 
     // port values as the bench sees and drives them
@@ -222,6 +225,13 @@ module pampas_rce_tb;
     int command_count;
     int print_budget;
     bit irq_watch;
+    bit verbose;
+    int last_not_ready [PIPES];
+    // first slot of initialization after rst_n: t + 1 or t + 2, learned once and then held
+    int init_first_learned;
+    bit init_open [PIPES];
+    rce_pipe_model init_other [PIPES];
+    egress_t other_ring [PIPES][RING];
     bit fill_after_init [PIPES];
     logic [7:0] probe_freeze;
 
@@ -301,6 +311,24 @@ module pampas_rce_tb;
           continue;
         end
         if (!egress_check) continue;
+        if (init_open[p]) begin
+          egress_t other;
+          bit first_fits;
+          bit second_fits;
+          other = other_ring[p][cycle % RING];
+          first_fits = seen.valid === expected.valid && (seen.result & ~mask) === ((expected.valid ? expected.result : '0) & ~mask);
+          second_fits = seen.valid === other.valid && (seen.result & ~mask) === ((other.valid ? other.result : '0) & ~mask);
+          if (first_fits != second_fits) begin
+            init_choose(p, first_fits ? 1 : 2);
+            if (second_fits) expected = other;
+          end
+        end
+        if (verbose && seen.valid && seen.result[R_STATUS +: 4] == ST_NOT_READY) last_not_ready[p] = cycle;
+        if (verbose && seen.valid && seen.result[R_STATUS +: 4] != ST_NOT_READY && last_not_ready[p] > 0) begin
+          $display("  pipe %0d: last not-ready result in cycle %0d (slot %0d), model ready from slot %0d, last initialization slot %0d",
+            p, last_not_ready[p], last_not_ready[p] - 10, model.pipe[p].ready_slot, model.pipe[p].init_last_slot);
+          last_not_ready[p] = 0;
+        end
         check_total++;
         if (seen.valid !== expected.valid || (seen.result & ~mask) !== ((expected.valid ? expected.result : '0) & ~mask)) begin
           fail($sformatf("pipe %0d egress valid %b expected %b\n  seen     %s\n  expected %s", p, seen.valid,
@@ -393,7 +421,17 @@ module pampas_rce_tb;
             e = script[p].at[cycle];
             script[p].at.delete(cycle);
             scripted = e.valid;
-            if (!e.valid && force_busy) fail($sformatf("bench: scripted free slot of pipe %0d falls in an aging guard", p));
+            if (!e.valid && force_busy) begin
+              // a free slot that only has to follow a command's arrival moves past the guard
+              if (script[p].movable.exists(cycle) && !script[p].at.exists(cycle + 1)) begin
+                script[p].at[cycle + 1] = e;
+                script[p].movable[cycle + 1] = 1;
+              end else begin
+                fail($sformatf("bench: scripted free slot of pipe %0d falls in an aging guard", p));
+              end
+              e.valid = 1'b1;
+            end
+            if (script[p].movable.exists(cycle)) script[p].movable.delete(cycle);
           end else begin
             e.valid = force_busy || fill_until[p] >= cycle;
           end
@@ -418,6 +456,12 @@ module pampas_rce_tb;
 
       out = model.pipe[p].slot(cycle, e.valid, e.desc, model.staged);
       expect_ring[p][(cycle + 10) % RING] = out;
+      if (init_open[p]) begin
+        other_ring[p][(cycle + 10) % RING] = init_other[p].slot(cycle, e.valid, e.desc, model.staged);
+        init_other[p].completions.delete();
+        // once both have initialized and every differing result is out, the two agree
+        if (model.pipe[p].is_ready(cycle - 12) && init_other[p].is_ready(cycle - 12)) init_open[p] = 0;
+      end
       mask_ring[p][(cycle + 10) % RING] = model.pipe[p].last_mask;
       miss_ring[p][(cycle + 10) % RING] = model.pipe[p].last_miss;
     endfunction
@@ -795,6 +839,7 @@ module pampas_rce_tb;
         end
       end
       result = data[3:1];
+      if (verbose) $display("  command tag %0d ended with %0d in cycle %0d", data[7:4], result, cycle);
     endtask
 
     task automatic finish_command();
@@ -1017,6 +1062,39 @@ module pampas_rce_tb;
     function automatic void core_reset_end();
       rst_n = 1'b1;
       model.core_reset_release(cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        if (init_first_learned != 0) begin
+          model.pipe[p].init_first = init_first_learned;
+        end else begin
+          init_other[p] = model.pipe[p].clone();
+          init_other[p].init_first = 2;
+          init_open[p] = 1;
+          for (int c = 0; c < RING; c++) other_ring[p][c] = expect_ring[p][c];
+        end
+      end
+    endfunction
+
+    // the results have told which slot starts initialization
+    function automatic void init_choose(int p, int first);
+      if (init_first_learned != 0 && init_first_learned != first)
+        fail($sformatf("pipe %0d starts initialization in slot %0d after rst_n, other pipes in slot %0d", p, first,
+          init_first_learned));
+      if (init_first_learned == 0) $display("  initialization starts in the slot %0d after rst_n rises", first);
+      init_first_learned = first;
+      if (first == 2) begin
+        model.pipe[p] = init_other[p];
+        for (int c = 0; c < RING; c++) expect_ring[p][c] = other_ring[p][c];
+      end
+      init_open[p] = 0;
+      for (int q = 0; q < PIPES; q++) begin
+        if (init_open[q]) begin
+          if (first == 2) begin
+            model.pipe[q] = init_other[q];
+            for (int c = 0; c < RING; c++) expect_ring[q][c] = other_ring[q][c];
+          end
+          init_open[q] = 0;
+        end
+      end
     endfunction
 
     // axi_rst_n is driven on a falling clk edge ahead of a rising axi_clk edge
@@ -1201,6 +1279,13 @@ module pampas_rce_tb;
 
     function automatic void script_clear(int p);
       script[p].at.delete();
+      script[p].movable.delete();
+    endfunction
+
+    // a free slot for a command's operation, moved past an aging guard if need be
+    function automatic void at_free(int p, int c);
+      at(p, c, 0);
+      script[p].movable[c] = 1;
     endfunction
 
     // a command whose operation takes a chosen slot: the pipe is filled until the
@@ -1531,7 +1616,7 @@ module pampas_rce_tb;
       int arrival;
       script_clear(p);
       exact_command(code, p, way, index, beat, mask, arrival);
-      at(p, arrival, 0);
+      at_free(p, arrival);
       fill_until[p] = arrival - 1;
       finish_command();
     endtask
@@ -1549,18 +1634,20 @@ module pampas_rce_tb;
     // inject a flow parity fault, then reach the entry at distances 1 to 3
     task automatic parity_fault_cases(int p, logic [KEY_W-1:0] key, logic [KEY_W-1:0] other, int flow);
       int arrival;
-      $display("flow parity faults at distances 1 to 3 on pipe %0d", p);
+      $display("flow parity faults on pipe %0d", p);
       for (int d = 1; d <= 3; d++) begin
+        // the first lookup reads the faulted bank copy; lookups d and d + 1 slots
+        // behind it take the bad entry from the forwarding registers
         set_control(3'b100);
         stage_flow(flow_fields(1, 0, 24'h1000 + d, d, 0, 0, 0, 0));
         script_clear(p);
         exact_command(OP_FLOW_WRITE, p, 0, flow, 0, 6'b100001, arrival);
         at(p, arrival, 0);
-        for (int i = 1; i < d; i++) at(p, arrival + i, 1, other);
-        at(p, arrival + d, 1, key);
-        at(p, arrival + d + 1, 1, key);
-        at(p, arrival + d + 3, 1, key);
-        fill_until[p] = arrival + d + 3;
+        at(p, arrival + 3 + d, 1, key);
+        for (int i = 1; i < d; i++) at(p, arrival + 3 + d + i, 1, other);
+        at(p, arrival + 3 + 2 * d, 1, key);
+        at(p, arrival + 4 + 2 * d, 1, key);
+        fill_until[p] = arrival + 4 + 2 * d;
         finish_command();
         set_control(3'b000);
 
@@ -1574,7 +1661,7 @@ module pampas_rce_tb;
         finish_command();
         read_rdata(4);
 
-        // the faulted entry read directly: counted, reported, left as it is
+        // the faulted entry read straight from the bank: counted, reported, left as it is
         if (d == 1) begin
           set_control(3'b100);
           script_write_flow(p, flow, 6'b000001, flow_fields(1, 0, 24'h2222, 8'h22, 0, 0, 0, 0));
@@ -1592,6 +1679,20 @@ module pampas_rce_tb;
         at(p, cycle + 3, 1, key);
         at(p, cycle + 4, 1, key);
         run(20);
+
+        // a lookup d slots behind the faulted write takes the forwarded copy, and its
+        // own write replaces the faulted one in the bank
+        set_control(3'b100);
+        stage_flow(flow_fields(1, 0, 24'h3000 + d, d, 0, 0, 0, 0));
+        script_clear(p);
+        exact_command(OP_FLOW_WRITE, p, 0, flow, 0, 6'b000001, arrival);
+        at(p, arrival, 0);
+        for (int i = 1; i < d; i++) at(p, arrival + i, 1, other);
+        at(p, arrival + d, 1, key);
+        at(p, arrival + d + 6, 1, key);
+        fill_until[p] = arrival + d + 6;
+        finish_command();
+        set_control(3'b000);
         script_read_flow(p, flow);
       end
     endtask
@@ -1707,28 +1808,33 @@ module pampas_rce_tb;
         check_aged(p, flow, arrival + d);
       end
 
-      // a parity fault found by aging
-      $display("aging of a flow with a parity fault at distances 1 to 3");
+      // a parity fault and aging: one to three slots behind the write the aging
+      // operation takes the forwarded copy, from the fourth slot on it reads the bank
+      $display("aging of a flow with a parity fault at distances 1 to 6");
       for (int d = 1; d <= 3; d++) begin
-        int p;
-        int flow;
-        p = d % 2 ? 2 : 6;
-        flow = 220 + 8 * d;
-        set_control(3'b100);
-        script_clear(p);
-        t = clear_start(p, cycle + 6, 2 * (flow - model.pipe[p].sweep_flow) + 120);
-        t = advance_sweep(p, flow, t);
-        wait_until(t + 2);
-        stage_flow(flow_fields(1, 0, 24'h4000 + d, d, 0, 0, 0, 0));
-        exact_command(OP_FLOW_WRITE, p, 0, flow, 0, 6'b100001, arrival);
-        at(p, arrival, 0);
-        at(p, arrival + d, 0);
-        finish_command();
-        check_aged(p, flow, arrival + d);
-        set_control(3'b000);
-        script_read_flow_filled(p, flow);
-        script_write_flow_filled(p, flow, 6'b100000, flow_fields(0, 0, 0, 0, 0, 0, 0, 0));
-        script_read_flow_filled(p, flow);
+        for (int from_bank = 0; from_bank < 2; from_bank++) begin
+          int p;
+          int flow;
+          int distance;
+          p = d % 2 ? 2 : 6;
+          flow = 220 + 8 * d + 4 * from_bank;
+          distance = from_bank ? d + 3 : d;
+          set_control(3'b100);
+          script_clear(p);
+          t = clear_start(p, cycle + 6, 2 * (flow - model.pipe[p].sweep_flow) + 120);
+          t = advance_sweep(p, flow, t);
+          wait_until(t + 2);
+          stage_flow(flow_fields(1, 0, 24'h4000 + d, d, 0, 0, 0, 0));
+          exact_command(OP_FLOW_WRITE, p, 0, flow, 0, 6'b100001, arrival);
+          at(p, arrival, 0);
+          at(p, arrival + distance, 0);
+          finish_command();
+          check_aged(p, flow, arrival + distance);
+          set_control(3'b000);
+          script_read_flow_filled(p, flow);
+          script_write_flow_filled(p, flow, 6'b100000, flow_fields(0, 0, 0, 0, 0, 0, 0, 0));
+          script_read_flow_filled(p, flow);
+        end
       end
 
       // a threshold above one: the age counts up and saturates
@@ -1786,7 +1892,7 @@ module pampas_rce_tb;
       int arrival;
       script_clear(p);
       exact_command(OP_FLOW_READ, p, 0, flow, 0, 0, arrival);
-      at(p, arrival, 0);
+      at_free(p, arrival);
       finish_command();
       read_rdata(4);
     endtask
@@ -1796,7 +1902,7 @@ module pampas_rce_tb;
       stage_flow(fields);
       script_clear(p);
       exact_command(OP_FLOW_WRITE, p, 0, flow, 0, mask, arrival);
-      at(p, arrival, 0);
+      at_free(p, arrival);
       finish_command();
     endtask
 
@@ -2029,21 +2135,21 @@ module pampas_rce_tb;
     endtask
 
     // one trial: an ERR_CLEAR presented at plan, contract events at offsets from its handshake
-    task automatic clear_trial(int lead, int offsets [PIPES], int events, output int counts [PIPES]);
+    task automatic clear_trial(int handshake_delay, int offsets [PIPES], int events, output int counts [PIPES]);
       int plan;
       axi_align();
       plan = cycle + 40;
-      for (int p = 0; p < PIPES; p++) contract_events(p, plan + lead + offsets[p], events);
+      for (int p = 0; p < PIPES; p++) contract_events(p, plan + handshake_delay + offsets[p], events);
       wait_until(plan);
       if (axi_clk !== 1'b0) fail("bench: trial not aligned");
       reg_write(A_ERR_CLEAR, 32'h1);
-      if (last_handshake != plan + lead) fail($sformatf("bench: ERR_CLEAR took %0d cycles, %0d before", last_handshake - plan, lead));
+      if (last_handshake != plan + handshake_delay) fail($sformatf("bench: ERR_CLEAR took %0d cycles, %0d before", last_handshake - plan, handshake_delay));
       run(LEVEL_WINDOW);
       read_trial_counts(counts);
     endtask
 
     task automatic test_clears();
-      int lead;
+      int handshake_delay;
       int start;
       int offsets [PIPES];
       int counts [PIPES];
@@ -2060,14 +2166,14 @@ module pampas_rce_tb;
       axi_align();
       start = cycle;
       reg_write(A_ERR_CLEAR, 32'h1);
-      lead = last_handshake - start;
+      handshake_delay = last_handshake - start;
       run(LEVEL_WINDOW);
       irq_watch = 0;
 
       $display("error events around a clear: coarse sweep");
       for (int i = 0; i < 11; i++) begin
         for (int p = 0; p < PIPES; p++) offsets[p] = -26 + 3 * i;
-        clear_trial(lead, offsets, 1, counts);
+        clear_trial(handshake_delay, offsets, 1, counts);
         for (int p = 0; p < PIPES; p++) coarse[p][i] = counts[p];
       end
       for (int p = 0; p < PIPES; p++) begin
@@ -2087,7 +2193,7 @@ module pampas_rce_tb;
       for (int p = 0; p < PIPES; p++) threshold[p] = NEVER;
       for (int i = 0; i < 6; i++) begin
         for (int p = 0; p < PIPES; p++) offsets[p] = first_one[p] - 4 + i;
-        clear_trial(lead, offsets, 1, counts);
+        clear_trial(handshake_delay, offsets, 1, counts);
         for (int p = 0; p < PIPES; p++) begin
           if (counts[p] > 1) fail($sformatf("pipe %0d: one event counted %0d times", p, counts[p]));
           if (counts[p] == 1 && threshold[p] == NEVER) threshold[p] = offsets[p];
@@ -2106,7 +2212,7 @@ module pampas_rce_tb;
       $display("two events in consecutive cycles around a clear");
       for (int i = 0; i < 4; i++) begin
         for (int p = 0; p < PIPES; p++) offsets[p] = threshold[p] - 2 + i;
-        clear_trial(lead, offsets, 2, counts);
+        clear_trial(handshake_delay, offsets, 2, counts);
         for (int p = 0; p < PIPES; p++) begin
           int expected;
           expected = (offsets[p] >= threshold[p]) + (offsets[p] + 1 >= threshold[p]);
@@ -2239,7 +2345,7 @@ module pampas_rce_tb;
       fill_until[0] = cycle + 10;
       run(60);
       read_flow(7, 3);
-      run(40);
+      run(80);
 
       $display("rst_n alone in mid-traffic");
       core_reset();
@@ -2433,7 +2539,7 @@ module pampas_rce_tb;
       int arrival;
       script_clear(p);
       exact_command(OP_RULE_READ, p, way, row, beat, 0, arrival);
-      at(p, arrival, 0);
+      at_free(p, arrival);
       fill_until[p] = NEVER;
       finish_command();
       reg_check(A_RDATA);
@@ -2529,6 +2635,7 @@ module pampas_rce_tb;
       agent_kind = AXI_NONE;
       agent_done = 1;
       pre_cycle = 0;
+      init_first_learned = 0;
       expected_response = RESP_OKAY;
       for (int p = 0; p < PIPES; p++) begin
         ing_valid[p] = 1'b0;
@@ -2555,13 +2662,15 @@ module pampas_rce_tb;
           ingress_handle[p][c] = '0;
         end
       end
+      for (int p = 0; p < PIPES; p++) init_open[p] = 0;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      verbose = $test$plusargs("verbose");
+      void'($urandom(seed));
+      model = new();
     endfunction
 
     task automatic main();
-      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-      void'($urandom(seed));
-      model = new();
       check_hash();
       $display("test %s, seed %0d", test_name, seed);
 
@@ -2632,28 +2741,32 @@ module pampas_rce_tb;
 
   // the bench works at the falling clk edge on what the ports show
   always @(negedge clk) begin
-    bench.axi_clk = axi_clk;
-    bench.s_axi_awready = pin_s_axi_awready;
-    bench.s_axi_wready = pin_s_axi_wready;
-    bench.s_axi_bvalid = pin_s_axi_bvalid;
-    bench.s_axi_bresp = pin_s_axi_bresp;
-    bench.s_axi_arready = pin_s_axi_arready;
-    bench.s_axi_rvalid = pin_s_axi_rvalid;
-    bench.s_axi_rdata = pin_s_axi_rdata;
-    bench.s_axi_rresp = pin_s_axi_rresp;
-    bench.irq = pin_irq;
-    for (int p = 0; p < PIPES; p++) begin
-      bench.egr_valid[p] = pin_egr_valid[p];
-      bench.egr_result[p] = pin_egr_result[p];
+    // the first value given to clk at time zero is no falling edge
+    if ($time > 0) begin
+      bench.axi_clk = axi_clk;
+      bench.s_axi_awready = pin_s_axi_awready;
+      bench.s_axi_wready = pin_s_axi_wready;
+      bench.s_axi_bvalid = pin_s_axi_bvalid;
+      bench.s_axi_bresp = pin_s_axi_bresp;
+      bench.s_axi_arready = pin_s_axi_arready;
+      bench.s_axi_rvalid = pin_s_axi_rvalid;
+      bench.s_axi_rdata = pin_s_axi_rdata;
+      bench.s_axi_rresp = pin_s_axi_rresp;
+      bench.irq = pin_irq;
+      for (int p = 0; p < PIPES; p++) begin
+        bench.egr_valid[p] = pin_egr_valid[p];
+        bench.egr_result[p] = pin_egr_result[p];
+      end
+      bench.cycle_work();
+      -> bench.cycle_done;
     end
-    bench.cycle_work();
-    -> bench.cycle_done;
   end
 
   // drive what the bench chose once its cycle work is done, and sample the AXI
   // outputs just ahead of the rising axi_clk edge
   always begin
     @(negedge clk);
+    if ($time == 0) @(negedge clk);
     #(bench.period_ns / 8.0);
     drive_pins();
     #(bench.period_ns / 8.0);

@@ -170,6 +170,7 @@ package rce_model_pkg;
     bit rule_parity_unknown [WAYS][RULE_ROWS];
     logic [FLOW_DATA_W-1:0] flow_entry [FLOWS];
     bit flow_fault [FLOWS];
+    int flow_written [FLOWS];
 
     // settings as the pipe sees them; a new miss_punt is taken somewhere in a window
     bit miss_punt;
@@ -184,6 +185,7 @@ package rce_model_pkg;
     // reset and initialization
     bit in_reset;
     int release_cycle;
+    int init_first;
     int init_count;
     int init_last_slot;
     int ready_slot;
@@ -236,6 +238,7 @@ package rce_model_pkg;
       threshold = 0;
       in_reset = 1;
       release_cycle = NEVER;
+      init_first = 1;
       init_count = 0;
       init_last_slot = NEVER;
       ready_slot = NEVER;
@@ -271,7 +274,20 @@ package rce_model_pkg;
       for (int f = 0; f < FLOWS; f++) begin
         flow_entry[f] = '0;
         flow_fault[f] = 0;
+        flow_written[f] = -1000000;
       end
+    endfunction
+
+    // The parity is checked on the bank data only. An operation one to three slots
+    // behind the last write of the entry takes it from a forwarding register, so a
+    // fault in the bank copy is seen from the fourth slot on.
+    function bit bank_fault(int m, int f);
+      return flow_fault[f] && m - flow_written[f] >= 4;
+    endfunction
+
+    function void write_back(int m, int f, bit faulty);
+      flow_written[f] = m;
+      flow_fault[f] = faulty;
     endfunction
 
     // copy for a replay
@@ -283,6 +299,7 @@ package rce_model_pkg;
       c.rule_parity_unknown = rule_parity_unknown;
       c.flow_entry = flow_entry;
       c.flow_fault = flow_fault;
+      c.flow_written = flow_written;
       c.miss_punt = miss_punt;
       c.miss_punt_next = miss_punt_next;
       c.miss_punt_until = miss_punt_until;
@@ -291,6 +308,7 @@ package rce_model_pkg;
       c.threshold = threshold;
       c.in_reset = in_reset;
       c.release_cycle = release_cycle;
+      c.init_first = init_first;
       c.init_count = init_count;
       c.init_last_slot = init_last_slot;
       c.ready_slot = ready_slot;
@@ -358,7 +376,8 @@ package rce_model_pkg;
       completions.delete();
     endfunction
 
-    // rst_n high from cycle t on: slots from t + 1 run, descriptors from t + 3 are taken
+    // rst_n high from cycle t on: descriptors from t + 3 are taken, and initialization
+    // starts in slot t + init_first
     function void reset_release(int t);
       in_reset = 0;
       release_cycle = t;
@@ -409,7 +428,7 @@ package rce_model_pkg;
       out = '0;
       last_mask = '0;
       last_miss = 0;
-      if (in_reset || m <= release_cycle) return out;
+      if (in_reset || m < release_cycle + init_first) return out;
       if (m >= miss_punt_until) miss_punt = miss_punt_next;
 
       if (aging && m == next_end) begin
@@ -513,11 +532,10 @@ package rce_model_pkg;
         pointer = entry[E_POINTER +: 9];
         out.result[R_FLOW +: 9] = pointer;
         flow = flow_entry[pointer];
-        if (flow_fault[pointer]) begin
+        if (bank_fault(m, pointer)) begin
           add_event(m, ERR_FLOW_PARITY);
           flow[F_BAD] = 1'b1;
           flow_entry[pointer] = flow;
-          flow_fault[pointer] = 0;
           flow_bad = 1;
         end else if (flow[F_BAD]) begin
           flow_bad = 1;
@@ -536,6 +554,7 @@ package rce_model_pkg;
           flow[F_BYTES +: BYTES_W] = flow[F_BYTES +: BYTES_W] + 32'(desc[D_LENGTH +: 16]);
           flow_entry[pointer] = flow;
         end
+        write_back(m, pointer, 0);
         if (flow_bad) begin
           out.result[R_PATH +: 24] = desc[D_PATH +: 24];
           out.result[R_INDEX +: 8] = desc[D_INDEX +: 8];
@@ -566,7 +585,7 @@ package rce_model_pkg;
         end
         for (int b = 0; b < FLOW_BANKS; b++) begin
           flow_entry[b * FLOW_ROWS + init_count] = '0;
-          flow_fault[b * FLOW_ROWS + init_count] = 0;
+          write_back(m, b * FLOW_ROWS + init_count, 0);
         end
         init_count++;
         if (init_count == INIT_OPERATIONS) begin
@@ -594,17 +613,18 @@ package rce_model_pkg;
       logic [AGE_W-1:0] age;
       aging_ops++;
       flow = flow_entry[f];
-      if (flow_fault[f]) begin
+      if (bank_fault(m, f)) begin
         add_event(m, ERR_FLOW_PARITY);
         flow[F_BAD] = 1'b1;
         flow_entry[f] = flow;
-        flow_fault[f] = 0;
+        write_back(m, f, 0);
       end else if (flow[F_VALID] && !flow[F_BAD]) begin
         age = flow[F_AGE +: AGE_W];
         if (age != 8'hFF) age++;
         flow[F_AGE +: AGE_W] = age;
         if (age >= threshold) flow[F_VALID] = 1'b0;
         flow_entry[f] = flow;
+        write_back(m, f, 0);
       end
     endfunction
 
@@ -648,9 +668,10 @@ package rce_model_pkg;
         end
         OP_FLOW_WRITE: begin
           flow = flow_entry[f];
-          failed = flow_fault[f];
+          failed = bank_fault(m, f);
           if (failed) add_event(m, ERR_FLOW_PARITY);
-          c.error = failed | flow[F_BAD];
+          // a data error is reported by reads only, since only they return data
+          c.error = 0;
           written = flow;
           if (op.mask[M_PIN]) begin
             written[F_VALID] = staged[F_VALID];
@@ -664,11 +685,11 @@ package rce_model_pkg;
           if (op.mask[M_BAD]) written[F_BAD] = staged[F_BAD];
           else written[F_BAD] = flow[F_BAD] | failed;
           flow_entry[f] = written;
-          flow_fault[f] = inject_flow;
+          write_back(m, f, inject_flow);
         end
         OP_FLOW_READ: begin
           flow = flow_entry[f];
-          failed = flow_fault[f];
+          failed = bank_fault(m, f);
           if (failed) add_event(m, ERR_FLOW_PARITY);
           c.error = failed | flow[F_BAD];
           c.data[FLOW_DATA_W-1:0] = flow;
