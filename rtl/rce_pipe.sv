@@ -219,11 +219,13 @@ module rce_pipe
   );
 
   // flag the sixth descriptor in six consecutive cycles
-  // The five cycles before the one in S1 are the slots now in S2 to S6.
+  // The five cycles before the one in S1 are the slots now in S2 to S6. A
+  // descriptor taken while the pipe is not ready raises no error, but still
+  // counts towards the run of the ones after it.
   logic contract_error;
 
   always_comb begin
-    contract_error = s1_valid;
+    contract_error = slot_lookup;
     for (int s = 2; s < 2 + CONTRACT_CYCLES - 1; s++) begin
       contract_error &= control[s].descriptor;
     end
