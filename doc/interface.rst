@@ -177,6 +177,12 @@ A descriptor presented in cycle c gives its result in cycle c + 10, with
 ``egrN_valid`` high for that one cycle. Results leave in the order in which
 the descriptors arrived.
 
+When ``rst_n`` is first sampled low, at the rising edge that ends cycle c,
+the reset takes four edges to reach the egress registers, which are cleared
+at the edge that ends cycle c + 4. Results due in cycles c + 1 to c + 4 still
+leave, and from cycle c + 5 on ``egrN_valid`` and ``egrN_result`` are zero
+until results of descriptors taken after the reset arrive.
+
 .. list-table:: Result
    :header-rows: 1
 
