@@ -31,6 +31,22 @@ SYNTH_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 # to DFFHQN and the flow can swap it for SDFH. Scan flops come in later.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# Content stamps. A stamp holds the checksums of a group of source files and is
+# rewritten only when their content changes, so that a fresh checkout, whose
+# files all carry new dates, rebuilds only what its changes call for. Stages
+# depend on stamps, never on the dates of the sources themselves.
+stamp_path = $(1)/stamps/$(2).sha256
+
+# $(call stamp_rule,FOLDER,NAME,FILES)
+define stamp_rule
+$(call stamp_path,$(1),$(2)): $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(2) changed"; fi
+endef
+
+FORCE:
+
 include tools/tools.mk
 
 # Netlists and constraints that the flow reads
@@ -44,7 +60,9 @@ PIPE_MODES := constraints/rce_pipe.func.sdc constraints/rce_pipe.shift.sdc
 
 synth-rce_pipe: $(PIPE_NETLIST)
 
-$(PIPE_NETLIST): $(RTL_FILES) $(PIPE_MODES) tools/synth.tcl
+$(eval $(call stamp_rule,$(BUILD),synth-rce_pipe,$(RTL_FILES) $(PIPE_MODES) tools/synth.tcl))
+
+$(PIPE_NETLIST): $(call stamp_path,$(BUILD),synth-rce_pipe)
 	$(call synthesize,rce_pipe,$(RTL_FILES),$(PIPE_SDC),$(@D),,rst_n)
 	@cp $(PIPE_MODES) $(@D)/
 
@@ -53,7 +71,9 @@ TOP_MODES := constraints/pampas_rce.func.sdc constraints/pampas_rce.shift.sdc
 
 synth-pampas_rce: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(RTL_FILES) $(TOP_MODES) tools/synth.tcl
+$(eval $(call stamp_rule,$(BUILD),synth-pampas_rce,$(RTL_FILES) $(TOP_MODES) tools/synth.tcl))
+
+$(TOP_NETLIST): $(call stamp_path,$(BUILD),synth-pampas_rce)
 	$(call synthesize,pampas_rce,$(RTL_FILES),$(TOP_SDC),$(@D),rce_pipe,rst_n axi_rst_n)
 	@cp $(TOP_MODES) $(@D)/
 
@@ -63,14 +83,14 @@ synth: synth-rce_pipe synth-pampas_rce
 # size it. The package in rtl/ is never edited here.
 WAYS_VALUES := 2 3 4 5 6 7
 
-$(SYNTH_DIR)/ways/%/rce_pkg.sv: $(PACKAGE)
+$(SYNTH_DIR)/ways/%/rce_pkg.sv: $(call stamp_path,$(BUILD),synth-rce_pipe)
 	@mkdir -p $(@D)
-	@sed -E 's/(parameter int WAYS = )[0-9]+;/\1$*;/' $< > $@
+	@sed -E 's/(parameter int WAYS = )[0-9]+;/\1$*;/' $(PACKAGE) > $@
 	@grep -q "parameter int WAYS = $*;" $@
 
 .SECONDARY: $(foreach ways,$(WAYS_VALUES),$(SYNTH_DIR)/ways/$(ways)/rce_pkg.sv)
 
-$(SYNTH_DIR)/ways/%/rce_pipe.v: $(SYNTH_DIR)/ways/%/rce_pkg.sv $(RTL_FILES) $(PIPE_SDC) tools/synth.tcl
+$(SYNTH_DIR)/ways/%/rce_pipe.v: $(SYNTH_DIR)/ways/%/rce_pkg.sv $(call stamp_path,$(BUILD),synth-rce_pipe)
 	$(call synthesize,rce_pipe,$< $(filter-out $(PACKAGE),$(RTL_FILES)),$(PIPE_SDC),$(@D),,rst_n)
 
 ways: $(foreach ways,$(WAYS_VALUES),$(SYNTH_DIR)/ways/$(ways)/rce_pipe.v)
@@ -144,5 +164,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci

@@ -50,25 +50,42 @@ CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl
 PIPE_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/pipe_macros.tcl $(FLOW_DIR)/pipe_pdn.tcl
 TOP_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/top_macros.tcl $(FLOW_DIR)/top_pdn.tcl
 
+# Content stamps of the flow's own inputs, one for each group of files that a
+# stage reads (stamp_rule is in the Makefile)
+FLOW_STAMPS := $(BUILD_DIR)
+flow_stamp = $(call stamp_path,$(FLOW_STAMPS),$(1))
+
+$(eval $(call stamp_rule,$(FLOW_STAMPS),inputs-rce_pipe,$(PIPE_SDC) $(FLOW_DIR)/rce_pipe/config.mk $(FLOW_DIR)/outline.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),inputs-pampas_rce,$(TOP_SDC) $(FLOW_DIR)/pampas_rce/config.mk $(FLOW_DIR)/outline.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),floorplan-rce_pipe,$(PIPE_FLOORPLAN_SCRIPTS)))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),floorplan-pampas_rce,$(TOP_FLOORPLAN_SCRIPTS)))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),place,$(PLACE_SCRIPTS)))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),report-place,$(FLOW_DIR)/report_place.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),cts,$(CTS_SCRIPTS)))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),final,$(FLOW_DIR)/layer_rc.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),report-stage,$(FLOW_DIR)/report_stage.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),abstract,$(FLOW_DIR)/write_abstract.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),image,$(FLOW_DIR)/image.tcl))
+
 # Stages of one level and outline: $(1) level, $(2) outline, $(3) netlist, $(4) SDC,
 # $(5) floorplan scripts, $(6) views the level reads besides the kit's
 define flow_level
-$(call flow_results,$(1),$(2))/1_synth.odb: $(3) $(4) $(FLOW_DIR)/$(1)/config.mk $(6)
+$(call flow_results,$(1),$(2))/1_synth.odb: $(3) $(call flow_stamp,inputs-$(1)) $(6)
 	@echo "flow: $(1) $(2): reading the netlist"
 	mkdir -p $(call flow_results,$(1),$(2))
 	$(call flow_copy_$(1),$(3),$(call flow_results,$(1),$(2))/1_2_yosys.v)
 	cp $(4) $(call flow_results,$(1),$(2))/1_2_yosys.sdc
 	$(call flow_make,$(1),$(2)) do-1_synth
 
-$(call flow_results,$(1),$(2))/2_floorplan.odb: $(call flow_results,$(1),$(2))/1_synth.odb $(5)
+$(call flow_results,$(1),$(2))/2_floorplan.odb: $(call flow_results,$(1),$(2))/1_synth.odb $(call flow_stamp,floorplan-$(1))
 	@echo "flow: $(1) $(2): floorplan"
 	$(call flow_make,$(1),$(2)) do-floorplan
 
-$(call flow_results,$(1),$(2))/3_place.odb: $(call flow_results,$(1),$(2))/2_floorplan.odb $(PLACE_SCRIPTS)
+$(call flow_results,$(1),$(2))/3_place.odb: $(call flow_results,$(1),$(2))/2_floorplan.odb $(call flow_stamp,place)
 	@echo "flow: $(1) $(2): placement"
 	$(call flow_make,$(1),$(2)) do-place
 
-$(call flow_work,$(1),$(2))/placed.def $(call flow_reports,$(1),$(2))/place_summary.txt &: $(call flow_results,$(1),$(2))/3_place.odb $(FLOW_DIR)/report_place.tcl
+$(call flow_work,$(1),$(2))/placed.def $(call flow_reports,$(1),$(2))/place_summary.txt &: $(call flow_results,$(1),$(2))/3_place.odb $(call flow_stamp,report-place)
 	@echo "flow: $(1) $(2): timing report and placed DEF"
 	$(call flow_make,$(1),$(2)) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_report_place PLACED_DEF=$(call flow_work,$(1),$(2))/placed.def
@@ -81,7 +98,7 @@ endef
 # Stages from the clock tree to the GDS: $(1) level, $(2) outline, $(3) partition
 # views that these stages read instead of the placed ones, $(4) the files of those views
 define flow_closing
-$(call flow_results,$(1),$(2))/4_cts.odb: $(call flow_results,$(1),$(2))/3_place.odb $(CTS_SCRIPTS) $(4)
+$(call flow_results,$(1),$(2))/4_cts.odb: $(call flow_results,$(1),$(2))/3_place.odb $(call flow_stamp,cts) $(4)
 	@echo "flow: $(1) $(2): clock tree"
 	$(call flow_make,$(1),$(2),$(3)) do-cts
 
@@ -93,11 +110,11 @@ $(call flow_results,$(1),$(2))/5_route.odb: $(call flow_results,$(1),$(2))/5_1_g
 	@echo "flow: $(1) $(2): detailed route"
 	$(call flow_make,$(1),$(2),$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(FLOW_DIR)/layer_rc.tcl
+$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,final)
 	@echo "flow: $(1) $(2): final report and GDS"
 	$(call flow_make,$(1),$(2),$(3)) do-finish do-gds
 
-$(call flow_reports,$(1),$(2))/%_summary.txt: $(call flow_results,$(1),$(2))/%.odb $(FLOW_DIR)/report_stage.tcl
+$(call flow_reports,$(1),$(2))/%_summary.txt: $(call flow_results,$(1),$(2))/%.odb $(call flow_stamp,report-stage)
 	@echo "flow: $(1) $(2): timing report of $$*"
 	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=$$*_report REPORT_STAGE=$$*
@@ -114,20 +131,20 @@ endef
 # cleared, because with both corners loaded the fast view would get the slow
 # clock-to-output.
 define flow_abstract
-$(3)/rce_pipe_slow.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(FLOW_DIR)/write_abstract.tcl
+$(3)/rce_pipe_slow.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(call flow_stamp,abstract)
 	@echo "flow: rce_pipe $(1): slow view and LEF from $(2)"
 	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=$(2)_abstract_slow CORNER=WC CORNERS= ABSTRACT_STAGE=$(2) ABSTRACT_DIR=$(3)
 
 $(3)/rce_pipe.lef: $(3)/rce_pipe_slow.lib
 
-$(3)/rce_pipe_typical.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(FLOW_DIR)/write_abstract.tcl \
+$(3)/rce_pipe_typical.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(call flow_stamp,abstract) \
   | $(3)/rce_pipe_slow.lib
 	@echo "flow: rce_pipe $(1): typical view from $(2)"
 	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=$(2)_abstract_typical CORNER=TC CORNERS= ABSTRACT_STAGE=$(2) ABSTRACT_DIR=$(3)
 
-$(3)/rce_pipe_fast.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(FLOW_DIR)/write_abstract.tcl \
+$(3)/rce_pipe_fast.lib: $(call flow_results,rce_pipe,$(1))/$(2).odb $(call flow_stamp,abstract) \
   | $(3)/rce_pipe_typical.lib
 	@echo "flow: rce_pipe $(1): fast view from $(2)"
 	$(call flow_make,rce_pipe,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
@@ -174,6 +191,6 @@ check-floorplan: $(PLACED_DEFS)
 # Pictures of the placed base outline for the documents
 layout-images: $(PROJECT_DIR)/doc/images/rce_pipe_placed.png $(PROJECT_DIR)/doc/images/pampas_rce_placed.png
 
-$(PROJECT_DIR)/doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(FLOW_DIR)/image.tcl
+$(PROJECT_DIR)/doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(call flow_stamp,image)
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$*,base) run RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=3_image OPENROAD_EXE=$(IMAGE_EXE) PLACED_DEF=$< IMAGE_FILE=$@
