@@ -381,19 +381,28 @@ module pampas_rce
       .rst_out_n (east_reset_n[n])
     );
 
-    // retime descriptors in the west column (T0)
+    // Retime descriptors in the west column (T0). No pipe reads the base
+    // header's fields around the TTL, so they are not retimed and the
+    // partition gets zero there.
+    logic [DESC_READ_W-1:0] ing_read;
+    logic [DESC_READ_W-1:0] t0_read;
+
+    assign ing_read = {ing_desc[n][DESC_W-1:D_HANDLE], ing_desc[n][D_BASE+BASE_TTL +: TTL_W], ing_desc[n][D_BASE-1:0]};
+
     rce_retime_stage #(
-      .WIDTH     (DESC_W),
+      .WIDTH     (DESC_READ_W),
       .ZERO_IDLE (1'b0)
     ) u_ingress (
       .clk       (clk),
       .rst_n     (west_reset_n[n]),
       .scan_en   (scan_en),
       .in_valid  (ing_valid[n]),
-      .in_data   (ing_desc[n]),
+      .in_data   (ing_read),
       .out_valid (t0_valid[n]),
-      .out_data  (t0_desc[n])
+      .out_data  (t0_read)
     );
+
+    assign t0_desc[n] = {t0_read[DESC_READ_W-1 -: DESC_W-D_HANDLE], BASE_UPPER_W'(0), t0_read[D_BASE +: TTL_W], BASE_TTL'(0), t0_read[D_BASE-1:0]};
 
     // retime results in the east column (T9)
     rce_retime_stage #(

@@ -28,6 +28,10 @@ package rce_pkg;
   parameter int BASE_TTL = 22;
   parameter int TTL_W = 6;
 
+  // descriptor bits that a pipe reads: all but the base header around its TTL
+  parameter int BASE_UPPER_W = D_HANDLE - D_BASE - BASE_TTL - TTL_W;
+  parameter int DESC_READ_W = DESC_W - BASE_TTL - BASE_UPPER_W;
+
   // result
   parameter int RESULT_W = 128;
   parameter int R_HANDLE = 0;
