@@ -164,10 +164,13 @@ module rce_sequencer
     end
   end
 
-  // hold the first beats of a flow read
+  // Hold the first beats of a flow read. Each beat has its own constant
+  // slice, so that no reader of the RTL has to resolve a variable part-select.
   always_ff @(posedge clk) begin
-    if (rsp_match && !rsp_last && (rsp_beat < RSP_BEAT_W'(READ_BEATS - 1))) begin
-      beats_held[rsp_beat*DATA_W +: DATA_W] <= rsp_data;
+    for (int beat = 0; beat < READ_BEATS - 1; beat++) begin
+      if (rsp_match && !rsp_last && (rsp_beat == RSP_BEAT_W'(beat))) begin
+        beats_held[beat*DATA_W +: DATA_W] <= rsp_data;
+      end
     end
   end
 
