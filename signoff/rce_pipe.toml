@@ -38,3 +38,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# Descriptor bits that no pipe reads
+[[allow]]
+what = "unread_input"
+names = ["in_desc[328]", "in_desc[329]", "in_desc[330]", "in_desc[331]", "in_desc[332]", "in_desc[333]", "in_desc[334]", "in_desc[335]", "in_desc[336]", "in_desc[337]", "in_desc[338]", "in_desc[339]", "in_desc[340]", "in_desc[341]", "in_desc[342]", "in_desc[343]", "in_desc[344]", "in_desc[345]", "in_desc[346]", "in_desc[347]", "in_desc[348]", "in_desc[349]", "in_desc[356]", "in_desc[357]", "in_desc[358]", "in_desc[359]"]
+reason = "the NSH base header's fields other than its TTL (descriptor bits 349:328 and 359:356) take no part in the lookup or the rewrite"
