@@ -132,6 +132,21 @@ validate:
 
 -include flow/flow.mk
 
+# Own checks of the final layouts: flat timing across the hierarchy, at the
+# slow and fast corner in both modes, and the SLVT share of each level
+FLAT_DIR := $(BUILD)/flat
+
+flat-timing-rce_pipe:
+	PNR_EXE=$(PNR_EXE) scripts/flat_timing.sh --threads 4 --out $(FLAT_DIR)/rce_pipe-base rce_pipe
+
+flat-timing-pampas_rce:
+	PNR_EXE=$(PNR_EXE) scripts/flat_timing.sh --threads 4 --out $(FLAT_DIR)/pampas_rce-base pampas_rce
+
+flat-timing: flat-timing-rce_pipe flat-timing-pampas_rce
+
+slvt-share:
+	python3 scripts/slvt_share.py
+
 # Early checks of constraints and taps on the placed base outline of each
 # level, as the flow writes it.
 PLACED_DEF_rce_pipe := $(call flow_work,rce_pipe,base)/placed.def
@@ -164,5 +179,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: FORCE synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci
