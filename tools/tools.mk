@@ -47,25 +47,30 @@ define simulate
 	@tail -n 3 $(4)
 endef
 
-# Prove a synthesized netlist equal to its RTL. The checker refuses paths
+# Libraries of the proofs: every threshold voltage that the layout may use
+PROVE_LIBS ?= $(SYNTH_LIBS)
+
+# Prove a synthesized or final netlist equal to its RTL. Scan outputs are taken
+# off both the reference and a copy of the netlist. The checker refuses paths
 # through links and inputs in its own folder, so it runs in the real folder
 # with the inputs one folder below.
-# $(call prove,TOP,FILES,NETLIST,OUT_DIR,BLACKBOXES,CLOCKS,SCAN_OUTPUTS)
+# $(call prove,TOP,FILES,NETLIST,OUT_DIR,BLACKBOXES,CLOCKS,SCAN_OUTPUTS,HINTS)
+# HINTS is synthesis's stage folder, by default the one beside the netlist.
 define prove
 	@mkdir -p $(4)/in
 	@echo "equivalence: $(3) against the RTL of $(1)"
 	$(GATESYN) ref --top $(1) $(foreach box,$(5),--blackbox $(box)) \
-	  $(foreach port,$(7),--remove-port $(port)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach port,$(7),--remove-port $(port)) $(foreach lib,$(PROVE_LIBS),--lib $(lib)) \
 	  -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(2) > $(4)/ref.log 2>&1 \
 	  || { tail -n 30 $(4)/ref.log; exit 1; }
-	cp $(3) $(4)/in/net.v
-	rm -rf $(4)/in/stages && cp -r $(dir $(3))stages $(4)/in/stages
+	$(if $(7),python3 tools/drop_outputs.py $(1) $(3) $(4)/in/net.v $(7),cp $(3) $(4)/in/net.v)
+	rm -rf $(4)/in/stages && cp -r $(if $(8),$(8),$(dir $(3))stages) $(4)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(PROVE_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
