@@ -125,12 +125,29 @@ equiv-rce_pipe: $(PIPE_NETLIST)
 signoff-bench:
 	signoff run signoff/pampas_rce.toml -j 4 --only lock,design,bench --out $(SIGNOFF_DIR)/ci-bench
 
+# mutants and coverage of the bench on the RTL
+signoff-mutants:
+	signoff run signoff/pampas_rce.toml -j 6 --only mutants,coverage --out $(SIGNOFF_DIR)/ci-mutants
+
 validate:
 	signoff lock
 	signoff validate signoff/rce_pipe.toml
 	signoff validate signoff/pampas_rce.toml
 
 -include flow/flow.mk
+
+# Equivalence of the last netlist of the flow with the RTL, at each level. The
+# layout adds SLVT cells, so both threshold voltages' slow views are read.
+PROVE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
+FINAL_NETLIST_rce_pipe = $(call flow_results,rce_pipe,base)/6_final.v
+FINAL_NETLIST_pampas_rce = $(call flow_results,pampas_rce,base)/6_final.v
+
+equiv-rce_pipe-final: $(call flow_results,rce_pipe,base)/6_final.gds
+	$(call prove,rce_pipe,$(RTL_FILES),$(FINAL_NETLIST_rce_pipe),$(EQUIV_DIR)/rce_pipe-final,,clk,scan_out,$(SYNTH_DIR)/rce_pipe/stages)
+
+equiv-pampas_rce-final: $(call flow_results,pampas_rce,base)/6_final.gds
+	$(call prove,pampas_rce,$(RTL_FILES),$(FINAL_NETLIST_pampas_rce),$(EQUIV_DIR)/pampas_rce-final,rce_pipe,clk axi_clk,scan_out,$(SYNTH_DIR)/pampas_rce/stages)
+
 
 # Own checks of the final layouts: flat timing across the hierarchy, at the
 # slow and fast corner in both modes, and the SLVT share of each level
@@ -158,26 +175,32 @@ early-rce_pipe: $(PLACED_DEF_rce_pipe)
 early-pampas_rce: $(PLACED_DEF_pampas_rce)
 	signoff run signoff/pampas_rce.toml --early $< --out $(SIGNOFF_DIR)/ci-early-pampas_rce
 
-# Continuous integration. Every step runs, also after a failure, and its log
-# goes to build/ci. A step that cannot run fails.
-CI_STEPS := signoff-bench xcheck synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place narrow \
-  early-rce_pipe early-pampas_rce check-floorplan
+# Continuous integration in two lanes side by side: the bench with its mutants
+# and coverage, and the flow from synthesis to the final layouts with the
+# checks on them. Every step runs, also after a failure, and its log goes to
+# build/ci. A step that cannot run fails.
+CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck
+CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place narrow \
+  early-rce_pipe early-pampas_rce check-floorplan final-rce_pipe-base equiv-rce_pipe-final \
+  flat-timing-rce_pipe
 
 ci:
-	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    echo "PASS $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
+	@rm -f $(CI_DIR)/*.result
+	@scripts/ci_lane.sh function $(CI_DIR) $(CI_FUNCTION_STEPS) > $(CI_DIR).function.log 2>&1 & \
+	scripts/ci_lane.sh layout $(CI_DIR) $(CI_LAYOUT_STEPS); \
+	wait; \
+	cat $(CI_DIR).function.log; \
+	passed=0; failed=0; \
+	for lane in function layout; do \
+	  if [ -f $(CI_DIR)/$$lane.result ]; then \
+	    read lane_passed lane_failed < $(CI_DIR)/$$lane.result; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	  else \
-	    tail -n 40 $(CI_DIR)/$$step.log; \
-	    echo "FAIL $$step ($$((SECONDS - start)) s), log in $(CI_DIR)/$$step.log"; failed=$$((failed + 1)); \
+	    echo "lane $$lane left no result"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: FORCE flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci
