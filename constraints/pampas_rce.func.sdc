@@ -50,12 +50,21 @@ set_input_delay {*}$outside -max 350 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports carry nothing while scan_en is held, and are timed in shift.
-# They get a tenth of the period here, so that nothing is unconstrained and
-# the chains of the northern partitions still fit their long wires.
+# They get a tenth of the period here, so that nothing is unconstrained.
 set_input_delay {*}$outside -max 70 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 70 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# The chains run from the south pins to the first and last flop of each chain,
+# up to a partition 1 mm away, which no single cycle covers. With scan_en held
+# at 0 no flop takes SI, and scan_out is read only in shift (see the
+# integration notes), so setup on these paths carries nothing in func. The
+# equivalence proof of the final netlist with scan_en at 0, against an RTL that
+# never reads scan_in, shows that scan_in changes no state or output here.
+# Hold stays checked, and shift times both.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # AXI4-Lite clock: register interface, interrupt, reset
 set outside [at_mean_arrival axi_clk]

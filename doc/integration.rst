@@ -38,3 +38,16 @@ Traffic
 Each ingress port may carry at most five descriptors in any six consecutive
 ``clk`` cycles. A sender that breaks this is still served, but table commands
 then wait and can end with a timeout, and the pipe counts a contract error.
+
+Scan
+----
+
+The block has 56 chains, each from its own ``scan_in`` pin to its own
+``scan_out`` pin on the south edge: six through each partition and eight
+through the top's own flops (chain 55 holds the ``axi_clk`` flops alone).
+Hold ``scan_en`` at 0 in functional operation. ``scan_out`` carries chain data
+only while ``scan_en`` is 1, so the chip must not read it in functional
+operation. In shift, ``scan_en``, ``scan_in`` and ``scan_out`` are timed with
+2.5 ns on each side of the 5 ns shift clocks. Each chain inverts once per
+flop, because the kit's scan flops have only an inverted output, so a chain of
+odd length returns its input inverted.
