@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_en
   incr swapped
 }
-puts "scan: $swapped flops swapped for scan flops, SI left open until the chains are stitched"
+puts "scan: $swapped flops swapped for scan flops, SI joined when the chains are stitched after global placement"
 if {[llength $kept] > 0} {
   puts "scan: [llength $kept] sequential cells have no scan twin:"
   foreach item [lrange $kept 0 19] {

@@ -38,9 +38,9 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pipe_pdn.tcl
 
-# Scan chains are stitched by location after a first global placement, which is
-# not in this flow yet: scan_in and scan_out stay unconnected inside.
-export SCAN_STITCHED = 0
+# Scan chains are stitched by location after global placement
+export SCAN_STITCHED = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Routing layers: signals stay on M1 to M6 inside the partition
 export MIN_ROUTING_LAYER = M2
