@@ -136,6 +136,12 @@ validate:
 
 -include flow/flow.mk
 
+# Scan shift simulation of both levels, on the netlists of one flow stage
+SCAN_SHIFT_STAGE ?= 6_final
+
+scan-shift: $(call flow_results,rce_pipe,base)/$(SCAN_SHIFT_STAGE).odb $(call flow_results,pampas_rce,base)/$(SCAN_SHIFT_STAGE).odb
+	SCAN_SHIFT_FLOW_BUILD=$(BUILD_DIR) SCAN_SHIFT_STAGE=$(SCAN_SHIFT_STAGE) SCAN_SHIFT_DIR=$(BUILD)/scan_shift tools/scan_shift.sh
+
 # Equivalence of the last netlist of the flow with the RTL, at each level. The
 # layout adds SLVT cells, so both threshold voltages' slow views are read.
 PROVE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
@@ -182,7 +188,7 @@ early-pampas_rce: $(PLACED_DEF_pampas_rce)
 CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck
 CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place narrow \
   early-rce_pipe early-pampas_rce check-floorplan final-rce_pipe-base equiv-rce_pipe-final \
-  flat-timing-rce_pipe
+  flat-timing-rce_pipe@flat_timing
 
 ci:
 	@rm -f $(CI_DIR)/*.result
@@ -190,17 +196,17 @@ ci:
 	scripts/ci_lane.sh layout $(CI_DIR) $(CI_LAYOUT_STEPS); \
 	wait; \
 	cat $(CI_DIR).function.log; \
-	passed=0; failed=0; \
+	passed=0; opened=0; failed=0; \
 	for lane in function layout; do \
 	  if [ -f $(CI_DIR)/$$lane.result ]; then \
-	    read lane_passed lane_failed < $(CI_DIR)/$$lane.result; \
-	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	    read lane_passed lane_opened lane_failed < $(CI_DIR)/$$lane.result; \
+	    passed=$$((passed + lane_passed)); opened=$$((opened + lane_opened)); failed=$$((failed + lane_failed)); \
 	  else \
 	    echo "lane $$lane left no result"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$opened open (listed in signoff/pending), $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: FORCE signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci

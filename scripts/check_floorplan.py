@@ -12,6 +12,18 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 TAP_REACH_UM = 30.0
 UTILIZATION_SLACK = 0.06
 
+# The core height is rounded up to whole rows and the width to the block grid,
+# and the netlist may drift 2% from the outline's cell area: together under
+# 0.35 points at these outlines.
+UTILIZATION_TOLERANCE = 0.005
+
+# Scan chains of each level, the spread allowed around the mean of a level's
+# clk chains, and the flop count that every chain must stay near
+SCAN_CHAINS = {"rce_pipe": 6, "pampas_rce": 56}
+CHAIN_SPREAD = 0.10
+CHAIN_FLOPS = (800, 1200)
+CELL_OUTPUTS = {"Y", "QN", "GCLK", "L", "H", "CON", "SN"}
+
 results = []
 
 
@@ -119,9 +131,11 @@ def read_def(path):
             continue
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         layers = re.findall(r"LAYER (\S+)", statement)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
         design["pins"][name.group(1)] = {
             "xy": (int(place.group(1)), int(place.group(2))) if place else None,
             "layers": layers,
+            "direction": direction.group(1) if direction else "",
         }
 
     design["nets"] = {}
@@ -174,15 +188,96 @@ def check_layers(design, top_layer):
            if not high else f"{len(high)} above {top_layer}, such as {high[0]}")
 
 
-def check_utilization(design, masters, core, target, label):
+def netlist_area(netlist, masters):
     area = 0.0
+    with open(netlist) as handle:
+        for line in handle:
+            match = re.match(r"\s*(\w+)\s+\S+\s*\(", line)
+            if match and match.group(1) in masters and masters[match.group(1)]["class"] == "CORE":
+                width, height = masters[match.group(1)]["size"]
+                area += width * height
+    return area
+
+
+def union_area(rects):
+    """Area covered by rectangles (x0, y0, x1, y1) that may overlap"""
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def check_utilization(design, masters, core, target, label, start_area):
+    """Starting utilization as the outline is sized: synthesized cells and macros over the core, which is the die"""
+    dbu = design["dbu"]
+    level = f"{design['name']} {label}"
+    x0, y0, x1, y1 = design["die"]
+    core_area = (x1 - x0) * (y1 - y0) / dbu / dbu
+    report(design["die"] == tuple(round(value * dbu) for value in core), f"{level} core",
+           f"DEF die {' '.join(str(value / dbu) for value in design['die'])} against the outline's core {' '.join(str(value) for value in core)}")
+
+    # Sort the placed area into cells, taps and macros, and collect the keep-outs
+    cells = taps = macros = 0.0
+    keep_outs = []
     for component in design["components"].values():
-        width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
-        area += width * height
-    x0, y0, x1, y1 = core
-    utilization = area / ((x1 - x0) * (y1 - y0))
-    ok = abs(utilization - target) <= UTILIZATION_SLACK
-    report(ok, f"{design['name']} {label} utilization", f"{100 * utilization:.1f}% against a start of {100 * target:.0f}%")
+        master = masters.get(component["master"])
+        if master is None:
+            report(False, f"{level} utilization", f"{component['master']} is in no LEF of the kit")
+            return
+        width, height = master["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if master["class"] == "BLOCK":
+            macros += width * height
+            halo = component["halo"] or (0, 0, 0, 0)
+            keep_outs.append((component["x"] - halo[0], component["y"] - halo[1],
+                              component["x"] + round(width * dbu) + halo[2], component["y"] + round(height * dbu) + halo[3]))
+        elif component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            taps += width * height
+        else:
+            cells += width * height
+    with open(design["path"]) as handle:
+        blockages = section(handle.read(), "BLOCKAGES")
+    soft = 0
+    for statement in blockages.split(";"):
+        if "PLACEMENT" not in statement:
+            continue
+        if "+ SOFT" in statement or "+ PARTIAL" in statement:
+            soft += 1
+            continue
+        for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            keep_outs.append(tuple(int(value) for value in rect))
+    clipped = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in keep_outs]
+    blocked = union_area([rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]) / dbu / dbu
+    free = core_area - blocked
+
+    # Judge the start closely and the placed figure loosely
+    if start_area is None:
+        report(False, f"{level} starting utilization", "no synthesized netlist to measure")
+    else:
+        start = (start_area + macros) / core_area
+        report(macros > 0 and abs(start - target) <= UTILIZATION_TOLERANCE, f"{level} starting utilization",
+               f"{100 * start:.2f}% ({start_area:.1f} um2 of synthesized cells and {macros:.1f} of macros over "
+               f"{core_area:.1f} of core), target {100 * target:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points")
+    placed = (cells + taps + macros) / core_area
+    report(cells > 0 and abs(placed - target) <= UTILIZATION_SLACK, f"{level} placed utilization",
+           f"{100 * placed:.2f}% ({cells:.1f} um2 of cells, {taps:.1f} of taps), "
+           f"within {100 * UTILIZATION_SLACK:.0f} points of the start")
+    print(f"note: {level} density over the free area {100 * cells / free:.2f}% placed"
+          + (f", {100 * start_area / free:.2f}% at the start" if start_area is not None else "")
+          + f" (core {core_area:.1f} um2 less {blocked:.1f} of macros with halos and hard blockages; "
+          f"{soft} soft or partial blockages left in)", flush=True)
 
 
 def check_halos(design, masters, halo, blocks, label):
@@ -310,7 +405,7 @@ def check_top_pins(base, narrow):
            f"{kept} west, east and south pins at equal coordinates" if not moved else f"{len(moved)} moved, such as {moved[0]}")
 
 
-def check_scan(design, stitched, expected_chains, pass_through):
+def check_scan(design, stitched, expected_chains, pass_through, partition_chains):
     level = design["name"]
     flops = [name for name, component in design["components"].items() if component["master"].startswith("DFF")]
     scan = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
@@ -342,40 +437,193 @@ def check_scan(design, stitched, expected_chains, pass_through):
     report(not loose, f"{level} scan enable", f"{len(scan)} flops and {len(gates)} clock gates on scan_en"
            if not loose else f"{len(loose)} without scan_en, such as {loose[0]}")
 
-    # Follow each chain from its input port through SI and QN, buffers and partitions
-    connected_si = [name for name in scan if (name, "SI") in net_of]
-    chains = 0
-    through = 0
-    inputs = [name for name in design["pins"] if name.startswith("scan_in")]
-    for port in inputs:
-        net = net_of.get(("PIN", port))
-        seen = set()
-        crossed = False
-        while net and net not in seen:
-            seen.add(net)
-            following = None
-            for component, pin in design["nets"][net]:
-                if component == "PIN" and pin.startswith("scan_out"):
-                    if crossed:
-                        through += 1
-                    else:
-                        chains += 1
-                    following = None
+    # Every scan enable pin must be fed from the port through buffers alone
+    registered = []
+    for name in list(scan) + gates:
+        net = net_of.get((name, "SE"))
+        for _ in range(64):
+            driver = driver_of(design, net_of, net, pass_through) if net else None
+            if driver is None or driver[0] == "PIN":
+                break
+            master = design["components"][driver[0]]["master"]
+            if not re.match(r"(BUF|HB|INV)", master):
+                registered.append(f"{name} behind {driver[0]} ({master})")
+                break
+            net = net_of.get((driver[0], "A"))
+        else:
+            registered.append(f"{name} behind a loop")
+        if driver is None or (driver[0] == "PIN" and driver[1] != "scan_en"):
+            registered.append(f"{name} from {driver[1] if driver else 'no driver'}")
+    report(not registered, f"{level} scan enable source",
+           f"all {len(scan) + len(gates)} SE pins fed from the scan_en port through buffers, no register"
+           if not registered else f"{len(registered)} SE pins not fed from the port alone, such as {registered[0]}")
+
+    if not stitched:
+        connected_si = [name for name in scan if (name, "SI") in net_of]
+        report(not connected_si, f"{level} scan chains",
+               f"not stitched yet, as the flow states: {len(connected_si)} SI pins joined")
+        return {}
+    return check_chains(design, net_of, scan, expected_chains, pass_through, partition_chains)
+
+
+def driver_of(design, net_of, net, pass_through):
+    """The one output pin on a net: a port, a cell output or a partition's scan_out"""
+    drivers = []
+    for component, pin in design["nets"].get(net, []):
+        if component == "PIN":
+            if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                drivers.append((component, pin))
+        elif pin in CELL_OUTPUTS or (component in pass_through and pin.startswith("scan_out")):
+            drivers.append((component, pin))
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def clock_of(design, net_of, net, pass_through, cache):
+    """Follow a clock net back through clock gates and buffers to its port"""
+    start = net
+    for _ in range(16):
+        if net in cache:
+            break
+        driver = driver_of(design, net_of, net, pass_through)
+        if driver is None:
+            cache[net] = None
+            break
+        component, pin = driver
+        if component == "PIN":
+            cache[net] = pin
+            break
+        master = design["components"][component]["master"]
+        if master.startswith("ICG"):
+            net = net_of.get((component, "CLK"))
+        elif re.match(r"(BUF|HB)", master):
+            net = net_of.get((component, "A"))
+        else:
+            cache[net] = None
+            break
+    cache[start] = cache.get(net)
+    return cache[start]
+
+
+def check_chains(design, net_of, scan, expected_chains, pass_through, partition_chains):
+    """Trace each chain back from scan_out and hold the chains to the scan rules"""
+    level = design["name"]
+    dbu = design["dbu"]
+    outputs = sorted((int(name[9:-1]) for name in design["pins"] if name.startswith("scan_out[")))
+    clock_cache = {}
+    owner = {}
+    chains = {}
+    faults = []
+
+    for index in outputs:
+        net = net_of.get(("PIN", f"scan_out[{index}]"))
+        flops = []
+        crossed = None
+        clocks = set()
+        points = [design["pins"][f"scan_out[{index}]"]["xy"]]
+        fault = None
+        for _ in range(200000):
+            driver = driver_of(design, net_of, net, pass_through) if net else None
+            if driver is None:
+                fault = f"chain {index} has no single driver on {net or 'an open pin'} after {len(flops)} flops"
+                break
+            component, pin = driver
+            if component == "PIN":
+                if pin != f"scan_in[{index}]":
+                    fault = f"chain {index} starts at {pin}"
+                points.append(design["pins"][pin]["xy"])
+                break
+            master = design["components"][component]["master"]
+            place = design["components"][component]
+            points.append((place["x"], place["y"]))
+            if re.match(r"(BUF|HB|INV)", master) and pin == "Y":
+                net = net_of.get((component, "A"))
+            elif master.startswith("SDF") and pin == "QN":
+                if component in owner:
+                    fault = f"{component} is on chains {owner[component]} and {index}"
                     break
-                if pin == "SI":
-                    following = net_of.get((component, "QN"))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(component, {}).get("master", "")):
-                    following = net_of.get((component, "Y"))
-                elif component in pass_through and pin.startswith("scan_in"):
-                    following = net_of.get((component, pin.replace("scan_in", "scan_out")))
-                    crossed = True
-            net = following
-    detail = f"{chains} own chains and {through} through partitions, of {expected_chains} scan_in ports"
-    if stitched:
-        report(chains + through == expected_chains, f"{level} scan chains", detail)
+                owner[component] = index
+                flops.append(component)
+                clocks.add(clock_of(design, net_of, net_of.get((component, "CLK")), pass_through, clock_cache))
+                net = net_of.get((component, "SI"))
+            elif component in pass_through and pin.startswith("scan_out["):
+                inner = int(pin[9:-1])
+                if (component, inner) in owner or crossed is not None:
+                    fault = f"chain {index} passes partition chains more than once"
+                    break
+                owner[(component, inner)] = index
+                if inner not in partition_chains:
+                    fault = f"chain {index} runs through {component} chain {inner}, which the partition lacks"
+                    break
+                crossed = (component, inner)
+                clocks |= {clock_of(design, net_of, net_of.get((component, clock)), pass_through, clock_cache)
+                           for clock in partition_chains[inner]["clocks"]}
+                net = net_of.get((component, pin.replace("scan_out", "scan_in")))
+            else:
+                fault = f"chain {index} reaches {component} ({master}) at {pin}"
+                break
+        if fault:
+            faults.append(fault)
+            continue
+        count = len(flops) + (partition_chains[crossed[1]]["flops"] if crossed else 0)
+        wire = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])) / dbu
+        chains[index] = {"flops": count, "clocks": clocks, "own": not crossed, "wire": wire}
+
+    # table of the level's own chains
+    for index, chain in sorted(chains.items()):
+        if chain["own"]:
+            clocks = ",".join(sorted(str(clock) for clock in chain["clocks"]))
+            print(f"  chain {index:2d}  {clocks:8s}  {chain['flops']:5d} flops  {chain['wire']:8.1f} um", flush=True)
+    through = sum(1 for chain in chains.values() if not chain["own"])
+    report(not faults and len(chains) == expected_chains, f"{level} scan chains",
+           f"{len(chains)} chains traced from scan_out to scan_in ({through} through partitions), "
+           f"{expected_chains} required" if not faults else f"{len(faults)} faults, such as: {faults[0]}")
+
+    missing = sorted(scan - set(owner))
+    partition_missing = [(name, inner) for name in pass_through for inner in partition_chains
+                         if (name, inner) not in owner]
+    if missing or partition_missing:
+        detail = (f"{len(missing)} flops and {len(partition_missing)} partition chains on no chain, such as "
+                  f"{(missing + partition_missing)[0]}")
+    elif faults:
+        detail = "unknown while a chain cannot be traced"
     else:
-        report(chains == 0 and not connected_si, f"{level} scan chains",
-               f"not stitched yet, as the flow states: {len(connected_si)} SI pins joined, {detail}")
+        detail = f"every one of {len(scan)} scan flops on exactly one chain"
+        detail += ", every partition chain passed once" if pass_through else ""
+    report(not missing and not partition_missing and not faults, f"{level} scan chain membership", detail)
+
+    mixed = [index for index, chain in chains.items() if len(chain["clocks"]) != 1 or None in chain["clocks"]]
+    report(not mixed and bool(chains), f"{level} scan chain clocks",
+           "no chain mixes clocks" if not mixed else
+           f"chain {mixed[0]} holds flops of {sorted(str(clock) for clock in chains[mixed[0]]['clocks'])}")
+
+    # Hold the clk chains that the level stitches itself to a tenth of their
+    # mean, since the partition's chains are held at their own level, and
+    # every clk chain, also those through partitions, to the band near 1,000
+    core = {index: chain["flops"] for index, chain in chains.items() if chain["clocks"] == {"clk"}}
+    own = {index: count for index, count in core.items() if chains[index]["own"]}
+    mean = sum(own.values()) / len(own) if own else 0.0
+    spread = [index for index, count in own.items() if abs(count - mean) > CHAIN_SPREAD * mean]
+    outside = [index for index, count in core.items() if not CHAIN_FLOPS[0] <= count <= CHAIN_FLOPS[1]]
+    detail = (f"{len(own)} own chains of {min(own.values(), default=0)} to {max(own.values(), default=0)} flops, "
+              f"mean {mean:.1f}, limit {100 * CHAIN_SPREAD:.0f}% of the mean; "
+              f"{len(core)} clk chains of {min(core.values(), default=0)} to {max(core.values(), default=0)} flops, "
+              f"limits {CHAIN_FLOPS[0]} to {CHAIN_FLOPS[1]}")
+    if spread:
+        detail = f"chain {spread[0]} has {own[spread[0]]} flops against a mean of {mean:.1f}"
+    elif outside:
+        detail = f"chain {outside[0]} has {core[outside[0]]} flops, outside {CHAIN_FLOPS[0]} to {CHAIN_FLOPS[1]}"
+    report(bool(own) and not spread and not outside, f"{level} clk chain lengths", detail)
+
+    # every other clock: one chain holding all of that clock's flops
+    for clock in sorted({clock for chain in chains.values() for clock in chain["clocks"]} - {"clk", None}):
+        own = [index for index, chain in chains.items() if chain["clocks"] == {clock}]
+        total = sum(1 for name in scan
+                    if clock_of(design, net_of, net_of.get((name, "CLK")), pass_through, clock_cache) == clock)
+        count = chains[own[0]]["flops"] if len(own) == 1 else 0
+        ok = len(own) == 1 and count == total and 1 <= count <= CHAIN_FLOPS[1]
+        report(ok, f"{level} {clock} chain", f"chain {own[0]} holds all {total} {clock} flops, at most {CHAIN_FLOPS[1]} allowed"
+               if ok else f"{len(own)} chains hold {count} of {total} {clock} flops")
+    return chains
 
 
 def main():
@@ -412,11 +660,15 @@ def main():
         check_outline_area(args.pipe_netlist, masters, float(outline(args.flow, "setting", "pipe_cell_area")[0]))
     except OSError as error:
         report(False, "rce_pipe outline area", f"cannot read the netlist: {error}")
+    try:
+        start_area = netlist_area(args.pipe_netlist, masters)
+    except OSError:
+        start_area = None
     pipe_rules = [(r"in_", "west"), (r"(out_|tbl_|cfg_|err_)", "east")]
     for design, name in ((pipe, "base"), (pipe_narrow, "narrow")):
         print(f"check_floorplan: rce_pipe {name}", flush=True)
         core = [float(value) for value in outline(args.flow, "core_area", "rce_pipe", name)]
-        check_utilization(design, masters, core, float(utilization[name]), name)
+        check_utilization(design, masters, core, float(utilization[name]), name, start_area)
         check_pin_sides(design, pipe_rules, name)
         check_halos(design, masters, halo, {"fakeram7_64x256", "fakeregfile_128x64"}, name)
         check_taps(design, masters, name)
@@ -437,6 +689,7 @@ def main():
 
     # Hold both levels to their routing layers and scan state
     print("check_floorplan: layers and scan", flush=True)
+    partition_chains = {}
     for config, limits, design in ((pipe_config, "rce_pipe", pipe), (top_config, "pampas_rce", top)):
         try:
             expected = toml_setting(os.path.join(project, "signoff", f"{limits}.limits.toml"), "routing", "top_layer")
@@ -448,8 +701,7 @@ def main():
         report(layer == expected, f"{limits} top routing layer", f"flow {layer}, limits {expected}")
         check_layers(design, expected)
         pass_through = {name for name, component in design["components"].items() if component["master"] == "rce_pipe"}
-        scan_ports = len([name for name in design["pins"] if name.startswith("scan_in")])
-        check_scan(design, stitched, scan_ports, pass_through)
+        partition_chains = check_scan(design, stitched, SCAN_CHAINS[limits], pass_through, partition_chains)
 
     passed = sum(results)
     failed = len(results) - passed
