@@ -52,8 +52,21 @@ include tools/tools.mk
 # Netlists and constraints that the flow reads
 PIPE_NETLIST := $(SYNTH_DIR)/rce_pipe/rce_pipe.v
 TOP_NETLIST := $(SYNTH_DIR)/pampas_rce/pampas_rce.v
-PIPE_SDC := $(CURDIR)/constraints/rce_pipe.func.sdc
-TOP_SDC := $(CURDIR)/constraints/pampas_rce.func.sdc
+PIPE_FUNC_SDC := $(CURDIR)/constraints/rce_pipe.func.sdc
+TOP_FUNC_SDC := $(CURDIR)/constraints/pampas_rce.func.sdc
+
+# The layout reads the functional constraints with scan_en set free, so that
+# its repair covers hold from scan_en too
+FLOW_SDC_DIR := $(BUILD)/constraints
+PIPE_SDC := $(FLOW_SDC_DIR)/rce_pipe.flow.sdc
+TOP_SDC := $(FLOW_SDC_DIR)/pampas_rce.flow.sdc
+
+$(eval $(call stamp_rule,$(BUILD),flow-sdc-rce_pipe,constraints/rce_pipe.func.sdc constraints/flow_scan_en.sdc))
+$(eval $(call stamp_rule,$(BUILD),flow-sdc-pampas_rce,constraints/pampas_rce.func.sdc constraints/flow_scan_en.sdc))
+
+$(FLOW_SDC_DIR)/%.flow.sdc: $(BUILD)/stamps/flow-sdc-%.sha256
+	@mkdir -p $(@D)
+	cat constraints/$*.func.sdc constraints/flow_scan_en.sdc > $@
 
 # synthesis of the partition
 PIPE_MODES := constraints/rce_pipe.func.sdc constraints/rce_pipe.shift.sdc
@@ -63,7 +76,7 @@ synth-rce_pipe: $(PIPE_NETLIST)
 $(eval $(call stamp_rule,$(BUILD),synth-rce_pipe,$(RTL_FILES) $(PIPE_MODES) tools/synth.tcl))
 
 $(PIPE_NETLIST): $(call stamp_path,$(BUILD),synth-rce_pipe)
-	$(call synthesize,rce_pipe,$(RTL_FILES),$(PIPE_SDC),$(@D),,rst_n)
+	$(call synthesize,rce_pipe,$(RTL_FILES),$(PIPE_FUNC_SDC),$(@D),,rst_n)
 	@cp $(PIPE_MODES) $(@D)/
 
 # synthesis of the top, with the partition as a black box
@@ -74,7 +87,7 @@ synth-pampas_rce: $(TOP_NETLIST)
 $(eval $(call stamp_rule,$(BUILD),synth-pampas_rce,$(RTL_FILES) $(TOP_MODES) tools/synth.tcl))
 
 $(TOP_NETLIST): $(call stamp_path,$(BUILD),synth-pampas_rce)
-	$(call synthesize,pampas_rce,$(RTL_FILES),$(TOP_SDC),$(@D),rce_pipe,rst_n axi_rst_n)
+	$(call synthesize,pampas_rce,$(RTL_FILES),$(TOP_FUNC_SDC),$(@D),rce_pipe,rst_n axi_rst_n)
 	@cp $(TOP_MODES) $(@D)/
 
 synth: synth-rce_pipe synth-pampas_rce
@@ -91,7 +104,7 @@ $(SYNTH_DIR)/ways/%/rce_pkg.sv: $(call stamp_path,$(BUILD),synth-rce_pipe)
 .SECONDARY: $(foreach ways,$(WAYS_VALUES),$(SYNTH_DIR)/ways/$(ways)/rce_pkg.sv)
 
 $(SYNTH_DIR)/ways/%/rce_pipe.v: $(SYNTH_DIR)/ways/%/rce_pkg.sv $(call stamp_path,$(BUILD),synth-rce_pipe)
-	$(call synthesize,rce_pipe,$< $(filter-out $(PACKAGE),$(RTL_FILES)),$(PIPE_SDC),$(@D),,rst_n)
+	$(call synthesize,rce_pipe,$< $(filter-out $(PACKAGE),$(RTL_FILES)),$(PIPE_FUNC_SDC),$(@D),,rst_n)
 
 ways: $(foreach ways,$(WAYS_VALUES),$(SYNTH_DIR)/ways/$(ways)/rce_pipe.v)
 	@printf "%-6s %10s %10s %12s %10s\n" WAYS cells registers area_um2 wns_ps
