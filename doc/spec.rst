@@ -250,7 +250,12 @@ newest entry in S7 and returns it in four beats.
 No AXI response waits on a table operation. Software polls ``CMD_STATUS``. A
 command that gets no completion within 1,024 ``clk`` cycles ends with a
 timeout. A completion whose tag is not the one awaited is dropped, so a late
-completion never ends a later command.
+completion never ends any of the next 15 commands. The tag has four bits, so
+the sixteenth command after a timed-out one carries its tag again. A late
+completion comes back at most 33 cycles after the timeout (the spine, the
+pipe and the beats on top of the wait for a slot, see Minimum lengths), and
+15 commands cannot be written and finished in that time, so the tag never
+wraps onto a completion still in flight.
 
 Initialization and aging
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -233,6 +233,10 @@ module pampas_rce_tb;
     rce_pipe_model init_other [PIPES];
     egress_t other_ring [PIPES][RING];
     bit fill_after_init [PIPES];
+    // cycles from a CMD handshake to the first slot that its operation can take, once learned
+    int reach [PIPES];
+    bit reach_probe [PIPES];
+    int reach_hit [PIPES];
     logic [7:0] probe_freeze;
 
     // reporting
@@ -311,6 +315,10 @@ module pampas_rce_tb;
           continue;
         end
         if (!egress_check) continue;
+        if (reach_probe[p]) begin
+          if (seen.valid && seen.result[R_STATUS +: 4] == ST_HIT && reach_hit[p] == NEVER) reach_hit[p] = cycle - 10;
+          continue;
+        end
         if (init_open[p]) begin
           egress_t other;
           bit first_fits;
@@ -372,11 +380,11 @@ module pampas_rce_tb;
     // the work of every clk cycle, at its falling edge: check, drive the AXI agent and the ingress
     function automatic void cycle_work();
       cycle++;
-      // outputs are judged once the resets have acted
-      if (cycle == 4) begin
-        egress_check = 1;
-        axi_check = 1;
-      end
+      // Judge each side only once its first reset has reached the ports. From a
+      // random start the egress registers clear on the edge that ends cycle c + 4
+      // and the AXI side's registers on its second edge with axi_rst_n low.
+      if (!egress_check && core_reset_cycle != NEVER && cycle > core_reset_cycle + RESET_DEPTH) egress_check = 1;
+      if (!axi_check && axi_reset_cycle != NEVER && cycle >= axi_reset_cycle + 2) axi_check = 1;
       check_egress();
       check_axi_side();
       agent_step();
@@ -1049,10 +1057,11 @@ module pampas_rce_tb;
       rst_n = 1'b0;
       core_reset_cycle = cycle;
       model.core_reset_assert(cycle);
+      // results due up to cycle + 4 still leave, because the egress registers clear on the edge that ends it
       for (int p = 0; p < PIPES; p++) begin
-        for (int c = cycle + 4; c < cycle + 4 + RING; c++) begin
-          if (c > cycle + 10) break;
+        for (int c = cycle + 5; c <= cycle + 10; c++) begin
           expect_ring[p][c % RING] = '0;
+          mask_ring[p][c % RING] = '0;
         end
         arrival_cycle[p] = NEVER;
         fill_until[p] = 0;
@@ -1725,6 +1734,59 @@ module pampas_rce_tb;
       while (cycle < t) tick();
     endtask
 
+    // Learn the reach of pipe p. A rule write is issued while the pipe alternates
+    // free slots and lookups of the rule's key; the first hit follows the slot
+    // that the write took. Two passes, with the free slots on either parity of
+    // the handshake, pin the reach to one cycle. The pipe's results are not
+    // judged meanwhile, and the write enters the model at the slot found.
+    task automatic learn_reach(int p);
+      int found [2];
+      int handshake [2];
+      int start;
+      int parity;
+      logic [KEY_W-1:0] key;
+      rule_t r;
+      for (int pass = 0; pass < 2; pass++) begin
+        key = free_key(0, 8'(1 << p));
+        r = make_rule(key, 0, 2'b00, 0, 0);
+        stage({139'd0, rule_data(r)}, 0, 11);
+        mode[p] = MODE_SCRIPT;
+        script_clear(p);
+        fill_until[p] = 0;
+        parity = last_handshake % 2;
+        start = cycle + 2;
+        for (int c = start; c < start + 80; c++) begin
+          if ((c - parity + 2) % 2 == pass) at(p, c, 0);
+          else at(p, c, 1, key);
+        end
+        reach_hit[p] = NEVER;
+        reach_probe[p] = 1;
+        agent_start(AXI_WRITE, A_CMD, command_word(OP_RULE_WRITE, p, 0, fast_index(key, 0), 0, 0), 4'hF, '0, 0);
+        while (agent_write_edge == NEVER && !agent_done) tick();
+        handshake[pass] = agent_write_edge;
+        arrival_cycle[p] = NEVER;
+        if (handshake[pass] % 2 != parity) fail("bench: CMD handshake on an unexpected clk phase");
+        agent_wait();
+        wait_until(start + 80 + 12);
+        reach_probe[p] = 0;
+        if (reach_hit[p] == NEVER || reach_hit[p] <= handshake[pass] + 1) begin
+          fail($sformatf("bench: pipe %0d shows no hit after its rule write", p));
+          return;
+        end
+        found[pass] = reach_hit[p] - 1;
+        model.pipe[p].execute(found[pass], model.command_op, model.staged);
+        finish_command();
+      end
+      // each pass bounds the reach to the slot found or the one before it
+      if (found[0] - handshake[0] == found[1] - handshake[1] - 1) reach[p] = found[1] - handshake[1] - 1;
+      else if (found[1] - handshake[1] == found[0] - handshake[0] - 1) reach[p] = found[0] - handshake[0] - 1;
+      else fail($sformatf("bench: pipe %0d reach passes disagree (%0d and %0d)", p, found[0] - handshake[0],
+        found[1] - handshake[1]));
+      $display("  pipe %0d: an operation can take the slot %0d cycles after its CMD handshake", p, reach[p]);
+      script_clear(p);
+      fill_until[p] = 0;
+    endtask
+
     task automatic test_aging();
       logic [KEY_W-1:0] keys [4];
       int flows [4];
@@ -1741,6 +1803,9 @@ module pampas_rce_tb;
         write_rule(pipes, make_rule(keys[i], i + 1, 2'b00, 1, flows[i]));
       end
       for (int p = 0; p < PIPES; p++) pool[p].keys.push_back(keys[0]);
+
+      $display("reach of a command to the scripted pipes");
+      for (int p = 0; p < PIPES; p++) if (pipes[p]) learn_reach(p);
 
       probe_freeze = pipes;
       aging_probe(12, 1);
@@ -1806,6 +1871,36 @@ module pampas_rce_tb;
         finish_command();
         read_rdata(4);
         check_aged(p, flow, arrival + d);
+      end
+
+      // aging of a flow, then a flow write or read of it d slots later
+      $display("flow writes and reads at distances 1 to 4 behind aging");
+      for (int d = 1; d <= 4; d++) begin
+        for (int code = OP_FLOW_WRITE; code <= OP_FLOW_READ; code++) begin
+          int p;
+          int flow;
+          int slot;
+          p = d % 2 ? 2 : 6;
+          flow = 200 + 8 * ((d - 1) / 2) + 2 * (code - OP_FLOW_WRITE) + 4 * ((d - 1) % 2);
+          script_write_flow_filled(p, flow, 6'b111111, flow_fields(1, 0, 24'h6000 + flow, d, 7, 8, 0, 9));
+          script_clear(p);
+          t = clear_start(p, cycle + 6, 2 * (flow - model.pipe[p].sweep_flow) + 120);
+          t = advance_sweep(p, flow, t);
+          wait_until(t + 2);
+          if (code == OP_FLOW_WRITE) stage_flow(flow_fields(1, 0, 24'h6100 + flow, d, 1000 + d, 2000 + d, 9, 9));
+          agent_start(AXI_WRITE, A_CMD, command_word(3'(code), p, 0, flow, 0, 6'b000110), 4'hF, '0, 0);
+          while (agent_write_edge == NEVER && !agent_done) tick();
+          slot = agent_write_edge + reach[p];
+          if (slot - d <= cycle + 1) fail($sformatf("bench: pipe %0d reach %0d leaves no room for aging ahead", p, reach[p]));
+          arrival_cycle[p] = slot;
+          at(p, slot - d, 0);
+          at(p, slot, 0);
+          agent_wait();
+          finish_command();
+          if (code == OP_FLOW_READ) read_rdata(4);
+          check_aged(p, flow, slot - d);
+          script_read_flow_filled(p, flow);
+        end
       end
 
       // a parity fault and aging: one to three slots behind the write the aging
@@ -1921,6 +2016,7 @@ module pampas_rce_tb;
       logic [KEY_W-1:0] misplaced;
       logic [KEY_W-1:0] faulty;
       logic [KEY_W-1:0] neighbour;
+      logic [KEY_W-1:0] everywhere;
       logic [KEY_W-1:0] keys [$];
       logic [7:0] pipes;
       rule_t r;
@@ -2092,6 +2188,20 @@ module pampas_rce_tb;
       lookup_sweep(8'b0000_0010, keys);
       read_rule(4, 5, fast_index(twice, 5), 10);
       read_rule(4, 3, (fast_index(misplaced, 3) + 1) % RULE_ROWS, 0);
+
+      // one rule with a pinned flow in every pipe: bad, then faulted in the bank
+      $display("bad and faulted flows on every pipe");
+      everywhere = free_key(6, 8'hFF);
+      write_rule(8'hFF, make_rule(everywhere, 6, 2'b01, 1, 100));
+      keys = {everywhere};
+      lookup_sweep(8'hFF, keys);
+      for (int p = 0; p < PIPES; p++) write_flow(p, 100, 6'b100001, flow_fields(1, 1, 24'h6600 + p, p, 0, 0, 0, 0));
+      lookup_sweep(8'hFF, keys);
+      set_control(3'b101);
+      for (int p = 0; p < PIPES; p++) write_flow(p, 100, 6'b100001, flow_fields(1, 0, 24'h6700 + p, p, 0, 0, 0, 0));
+      set_control(3'b001);
+      lookup_sweep(8'hFF, keys);
+      for (int p = 0; p < PIPES; p++) read_flow(p, 100);
       check_errors();
     endtask
 
@@ -2280,6 +2390,29 @@ module pampas_rce_tb;
         end
       end
       check_errors();
+
+      // Every lookup of a faulted row is an event, and every descriptor past the
+      // fifth in a row is another, so each pipe counts two events a cycle.
+      $display("error counts saturate at 0xFFFF");
+      clear_errors();
+      set_control(3'b010);
+      key = free_key(0, 8'hFF);
+      write_rule(8'hFF, make_rule(key, 0, 2'b00, 0, 0));
+      set_control(3'b000);
+      for (int p = 0; p < PIPES; p++) begin
+        pool[p].keys.delete();
+        pool[p].keys.push_back(key);
+        pool[p].miss_percent = 0;
+        pool[p].low_ttl_percent = 0;
+        script_clear(p);
+        fill_until[p] = cycle + 32800;
+      end
+      wait_until(fill_until[0] + 12);
+      for (int p = 0; p < PIPES; p++) begin
+        fill_until[p] = 0;
+        if (model.pipe[p].count != 16'hFFFF) fail($sformatf("bench: pipe %0d counted only %0d events", p, model.pipe[p].count));
+      end
+      check_errors();
     endtask
 
     // ---------------------------------------------------------------- resets
@@ -2293,15 +2426,14 @@ module pampas_rce_tb;
       int arrival;
       logic [2:0] result;
       logic [31:0] data;
+      bit ready_now;
 
-      // descriptors in every cycle of the window after rst_n rises, then full rate through initialization
-      $display("descriptors in the window after rst_n and through initialization");
-      rst_n = 1'b0;
-      axi_rst_n = 1'b0;
-      axi_reset_cycle = 1;
+      // Start with rst_n alone, the register file left as it powered up, and give
+      // axi_rst_n alone once rst_n is released. The pipes stay not ready until well
+      // after the register file is reset, so its start state cannot reach a result.
+      $display("rst_n alone from power-up, descriptors in the window after it and through initialization");
       core_reset_cycle = 0;
       model.core_reset_assert(0);
-      model.axi_reset_assert(1);
       all_modes(MODE_SCRIPT);
       window_key = random_key();
       for (int p = 0; p < PIPES; p++) begin
@@ -2311,9 +2443,10 @@ module pampas_rce_tb;
       core_reset_end();
       run(3);
       all_modes(MODE_RATE);
-      while (cycle < 64) tick();
-      axi_align();
-      axi_reset_end();
+      while (cycle < 40) tick();
+      $display("axi_rst_n alone, with the pipes initializing");
+      axi_reset();
+      if (!model.ready_certain(cycle, ready_now) || ready_now) fail("bench: the core may be ready before the register file was reset");
       // the first AXI accesses after the release, while the pipes initialize
       reg_write(A_CMD, command_word(OP_FLOW_READ, 0, 0, 1, 0, 0));
       reg_write(A_STAGE, 32'h5555_AAAA);
@@ -2347,6 +2480,18 @@ module pampas_rce_tb;
       read_flow(7, 3);
       run(80);
 
+      // Rows whose index bits alternate, so that a clear that misses any row bit
+      // leaves one of them as it was.
+      $display("flows and rule rows for initialization to clear");
+      for (int p = 0; p < PIPES; p++) begin
+        write_flow(p, 9'h055, 6'b011111, flow_fields(1, 0, 24'h7100 + p, p, 1, 2, 3, 4));
+        write_flow(p, 9'h12A, 6'b011111, flow_fields(1, 0, 24'h7200 + p, p, 5, 6, 7, 8));
+      end
+      write_rule(8'hFF, make_rule(random_key(), 3, 2'b11, 1, 9), 6'h2A);
+      write_rule(8'hFF, make_rule(random_key(), 3, 2'b11, 1, 9), 6'h15);
+      // leave a stage beat on the table bus for rst_n to clear behind
+      reg_write(A_STAGE + 16'd40, 32'hA5C3_5A3C);
+
       $display("rst_n alone in mid-traffic");
       core_reset();
       // the first AXI accesses after rst_n: refused commands, kept settings
@@ -2366,6 +2511,24 @@ module pampas_rce_tb;
       check_errors();
       reg_check(A_CONTROL);
       read_rule(0, 0, fast_index(key1, 0), 0);
+
+      $display("entries and staged beats after initialization");
+      for (int p = 0; p < PIPES; p++) begin
+        read_flow(p, 9'h055);
+        read_flow(p, 9'h12A);
+        read_rule(p, 3, 6'h2A, 0);
+        read_rule(p, 3, 6'h15, 11);
+      end
+      // A rule whose beat 10 is zero leaves that beat unwritten, so the rows show
+      // whether the staged beat was cleared while the bus still held its old value.
+      begin
+        rule_t r;
+        r = make_rule(random_key(), 3, 2'b00, 0, 0);
+        r.key[KEY_W-1 -: 8] = '0;
+        r.path = '0;
+        write_rule(8'hFF, r, 6'h2A);
+        for (int p = 0; p < PIPES; p++) read_rule(p, 3, 6'h2A, 10);
+      end
 
       $display("axi_rst_n alone in mid-traffic");
       all_modes(MODE_IDLE);
@@ -2429,8 +2592,27 @@ module pampas_rce_tb;
       exact_command(OP_FLOW_WRITE, 3, 0, 55, 0, 6'b000011, arrival);
       wait_command(result, TIMEOUT_CYCLES + 400);
       if (result !== CR_TIMEOUT) fail($sformatf("command ended with %0d, expected a timeout", result));
+
+      // Sixteen commands on, the tag of the timed-out write comes round again. Its
+      // completion then reaches the sequencer while a flow read with that tag waits,
+      // and must not end the read.
+      $display("a late completion with the tag of a waiting flow read");
+      for (int n = 0; n < 15; n++) begin
+        command(OP_RULE_READ, (n % 3 == 2) ? 4 : n % 3, n % WAYS, n, n % BEATS);
+        finish_command();
+        reg_check(A_RDATA);
+      end
+      script_clear(5);
+      exact_command(OP_FLOW_READ, 5, 0, 9'h12A, 0, 0, arrival);
+      if (model.tag != model.pipe[3].pending_op.tag) fail("bench: the flow read does not reuse the timed-out tag");
       at(3, cycle + 2, 0);
       fill_until[3] = cycle + 4;
+      arrival = arrival > cycle + 40 ? arrival : cycle + 40;
+      at(5, arrival, 0);
+      fill_until[5] = arrival + 1;
+      finish_command();
+      read_rdata(4);
+      reg_check(A_CMD_STATUS);
       run(20);
       script_read_flow(3, 55);
       check_errors();
@@ -2508,6 +2690,7 @@ module pampas_rce_tb;
       agent_wait();
       reset_finish(kind);
       fill_until[6] = NEVER;
+      if (stage_point == 3 && kind == KIND_CORE) settle_completion(offset);
 
       // a free slot right after the release: an operation that the reset failed to drop would run here
       at(6, cycle + 2, 0);
@@ -2535,6 +2718,61 @@ module pampas_rce_tb;
       fill_until[6] = NEVER;
     endtask
 
+    // rst_n on a completion's way back: the command ends aborted while the pipe
+    // or the spine still holds the completion, done once the register file has
+    // taken it, and never aborted at a later point than one that gave done
+    int completion_done_from;
+
+    task automatic settle_completion(int offset);
+      logic [31:0] data;
+      logic [1:0] response;
+      raw_read(A_CMD_STATUS, data, response);
+      check_total++;
+      if (response !== RESP_OKAY || data[0] !== 1'b0 || data[7:4] !== model.tag
+          || (data[3:1] !== CR_DONE && data[3:1] !== CR_ABORTED)) begin
+        fail($sformatf("CMD_STATUS %h after rst_n on a completion's way back", data));
+        return;
+      end
+      if (model.result == CR_ABORTED && data[3:1] !== CR_ABORTED)
+        fail($sformatf("command done although rst_n reached the pipe ahead of its completion (offset %0d)", offset));
+      if (data[3:1] === CR_DONE && completion_done_from == NEVER) begin
+        completion_done_from = offset;
+        $display("  completions at offset %0d and later reach the register file ahead of rst_n", offset);
+      end
+      if (data[3:1] === CR_ABORTED && completion_done_from != NEVER)
+        fail($sformatf("command aborted at offset %0d, done at offset %0d", offset, completion_done_from));
+      model.result = data[3:1];
+      model.command_status.push(cycle, model.command_status_value(), 0);
+    endtask
+
+    // rst_n, axi_rst_n or both at each cycle of an ERR_CLEAR transfer: a clear
+    // that was accepted acts once, and none acts after the release
+    task automatic reset_clear_case(int kind, int offset);
+      int handshake;
+      string kinds [3];
+      kinds = '{"rst_n", "axi_rst_n", "both resets"};
+      $display("  %s, ERR_CLEAR handshake plus %0d", kinds[kind], offset);
+      script_clear(1);
+      mode[1] = MODE_SCRIPT;
+      contract_events(1, cycle + 10, 1);
+      run(LEVEL_WINDOW + 12);
+      wait_errors_settled();
+      agent_start(AXI_WRITE, A_ERR_CLEAR, 32'h1, 4'hF, '0, 0);
+      while (agent_write_edge == NEVER && !agent_done) tick();
+      handshake = agent_write_edge;
+      wait_until(handshake + offset);
+      if (kind != KIND_CORE) axi_align();
+      reset_begin(kind);
+      agent_abort = 1;
+      agent_wait();
+      reset_finish(kind);
+      if (kind != KIND_AXI) wait_ready();
+      // an event after the release must stay counted
+      contract_events(1, cycle + 10, 1);
+      run(LEVEL_WINDOW + 12);
+      check_errors();
+    endtask
+
     task automatic read_rule_filled(int p, int way, int row, int beat);
       int arrival;
       script_clear(p);
@@ -2549,7 +2787,17 @@ module pampas_rce_tb;
       logic [KEY_W-1:0] old_key;
       logic [KEY_W-1:0] new_key;
       int row;
-      start_resets(1);
+      // axi_rst_n alone from power-up, then rst_n alone; the clk side runs from its
+      // start state until rst_n, so neither its ports nor the register file's
+      // view of it are judged before then
+      $display("axi_rst_n alone from power-up, then rst_n alone");
+      axi_reset_cycle = 1;
+      model.axi_reset_assert(1);
+      repeat (32) axi_phase();
+      axi_reset_end();
+      run(8);
+      core_reset();
+      wait_ready();
       old_key = random_key();
       row = fast_index(old_key, 1);
       new_key = same_row_key(old_key, 1);
@@ -2562,11 +2810,17 @@ module pampas_rce_tb;
         reset_stage_case(kind, 0, 0, old_key, new_key, row);
         for (int offset = 0; offset < 4; offset++) reset_stage_case(kind, 1, offset, old_key, new_key, row);
         reset_stage_case(kind, 2, 40, old_key, new_key, row);
-        reset_stage_case(kind, 3, 5, old_key, new_key, row);
+        completion_done_from = NEVER;
+        for (int offset = 5; offset <= 22; offset++) reset_stage_case(kind, 3, offset, old_key, new_key, row);
       end
       fill_until[6] = 0;
       run(20);
       check_errors();
+
+      $display("resets in each cycle of an ERR_CLEAR transfer");
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 4; offset++) reset_clear_case(kind, offset);
+      end
     endtask
 
     // AXI outputs sampled just ahead of a rising axi_clk edge
@@ -2649,6 +2903,9 @@ module pampas_rce_tb;
         recent[p] = '0;
         matched[p] = 0;
         fill_after_init[p] = 0;
+        reach[p] = 0;
+        reach_probe[p] = 0;
+        reach_hit[p] = NEVER;
         script[p] = new();
         pool[p] = new();
         pool[p].miss_percent = 20;
@@ -2665,6 +2922,9 @@ module pampas_rce_tb;
       for (int p = 0; p < PIPES; p++) init_open[p] = 0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      // the single-reset runs hold the other reset high from time zero
+      if (test_name == "resets") axi_rst_n = 1'b1;
+      if (test_name == "reset_stages") rst_n = 1'b1;
       verbose = $test$plusargs("verbose");
       void'($urandom(seed));
       model = new();

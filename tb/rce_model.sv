@@ -356,7 +356,7 @@ package rce_model_pkg;
       errors.push(t, 0, w);
     endfunction
 
-    // rst_n asserted in cycle t: every clk register is reset on edge t + 4
+    // rst_n first sampled low at the edge that ends cycle t: no slot from t on takes effect
     function void reset_assert(int t);
       in_reset = 1;
       release_cycle = NEVER;
