@@ -95,3 +95,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# Descriptor bits that no pipe reads, so the top does not retime them
+[[allow]]
+what = "unread_input"
+names = ["ing*_desc[328]", "ing*_desc[329]", "ing*_desc[330]", "ing*_desc[331]", "ing*_desc[332]", "ing*_desc[333]", "ing*_desc[334]", "ing*_desc[335]", "ing*_desc[336]", "ing*_desc[337]", "ing*_desc[338]", "ing*_desc[339]", "ing*_desc[340]", "ing*_desc[341]", "ing*_desc[342]", "ing*_desc[343]", "ing*_desc[344]", "ing*_desc[345]", "ing*_desc[346]", "ing*_desc[347]", "ing*_desc[348]", "ing*_desc[349]", "ing*_desc[356]", "ing*_desc[357]", "ing*_desc[358]", "ing*_desc[359]"]
+reason = "the NSH base header's fields other than its TTL (descriptor bits 349:328 and 359:356) take no part in the lookup or the rewrite"
