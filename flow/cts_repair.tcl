@@ -1,5 +1,11 @@
 # Timing repair behind the clock tree
 
+# Even out a level's own clock trunk against the leaf trees, before the port
+# budgets take their mean arrival
+if {[namespace exists ::trunk]} {
+  trunk::balance
+}
+
 # Read the constraints again with the tree marked as built, so that every port
 # budget counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
@@ -12,11 +18,24 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair setup and hold at both corners, then legalize. A level may let hold
+# repair add more buffers than the repair's own share.
+set repair_args {}
+if {[env_var_exists_and_non_empty HOLD_BUFFER_PERCENT]} {
+  lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Report the tree against the level's own limits, or the report's defaults
+source [file join [file dirname [info script]] clock_report.tcl]
+set clock_limits $clocks::default_limits
+if {[env_var_exists_and_non_empty CLOCK_LIMITS]} {
+  set clock_limits $::env(CLOCK_LIMITS)
+}
+clocks::report {*}$clock_limits -file [file join $::env(REPORTS_DIR) 4_cts_clocks.txt]

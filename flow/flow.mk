@@ -35,6 +35,7 @@ flow_make = flock $(BUILD_DIR)/.layout.lock $(MAKE) --no-print-directory -f $(FL
   PIPE_NETLIST=$(PIPE_NETLIST) PIPE_SDC=$(PIPE_SDC) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PIPE_ABSTRACT_DIR=$(if $(3),$(3),$(call flow_work,rce_pipe,$(2))/abstract) \
+  PIPE_GDS=$(call flow_results,rce_pipe,$(2))/6_final.gds \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.v \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.sdc
 
@@ -46,7 +47,7 @@ flow_copy_pampas_rce = awk '/^ *module +rce_pipe *[(;]/ {skip = 1} !skip {print}
 FLOORPLAN_SCRIPTS = $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl \
   $(FLOW_DIR)/taps.tcl
 PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl
-CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl
+CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/top_cts.tcl $(FLOW_DIR)/clock_report.tcl
 PIPE_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/pipe_macros.tcl $(FLOW_DIR)/pipe_pdn.tcl
 TOP_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/top_macros.tcl $(FLOW_DIR)/top_pdn.tcl
 
@@ -96,7 +97,8 @@ place-$(1)-$(2): $(call flow_work,$(1),$(2))/placed.def $(call flow_reports,$(1)
 endef
 
 # Stages from the clock tree to the GDS: $(1) level, $(2) outline, $(3) partition
-# views that these stages read instead of the placed ones, $(4) the files of those views
+# views that these stages read instead of the placed ones, $(4) the files of those
+# views, $(5) the GDS of the partitions that the final layout merges
 define flow_closing
 $(call flow_results,$(1),$(2))/4_cts.odb: $(call flow_results,$(1),$(2))/3_place.odb $(call flow_stamp,cts) $(4)
 	@echo "flow: $(1) $(2): clock tree"
@@ -110,16 +112,22 @@ $(call flow_results,$(1),$(2))/5_route.odb: $(call flow_results,$(1),$(2))/5_1_g
 	@echo "flow: $(1) $(2): detailed route"
 	$(call flow_make,$(1),$(2),$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,final)
+$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,final) $(5)
 	@echo "flow: $(1) $(2): final report and GDS"
 	$(call flow_make,$(1),$(2),$(3)) do-finish do-gds
+
+$(call flow_reports,$(1),$(2))/%_clocks.txt: $(call flow_results,$(1),$(2))/%.odb $(call flow_stamp,cts)
+	@echo "flow: $(1) $(2): clock report of $$*"
+	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=$$*_clocks CLOCK_REPORT_STAGE=$$*
 
 $(call flow_reports,$(1),$(2))/%_summary.txt: $(call flow_results,$(1),$(2))/%.odb $(call flow_stamp,report-stage)
 	@echo "flow: $(1) $(2): timing report of $$*"
 	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=$$*_report REPORT_STAGE=$$*
 
-.PHONY: cts-$(1)-$(2) grt-$(1)-$(2) route-$(1)-$(2) final-$(1)-$(2)
+.PHONY: cts-$(1)-$(2) grt-$(1)-$(2) route-$(1)-$(2) final-$(1)-$(2) clocks-$(1)-$(2)
+clocks-$(1)-$(2): $(call flow_reports,$(1),$(2))/6_final_clocks.txt
 cts-$(1)-$(2): $(call flow_results,$(1),$(2))/4_cts.odb $(call flow_reports,$(1),$(2))/4_cts_summary.txt
 grt-$(1)-$(2): $(call flow_results,$(1),$(2))/5_1_grt.odb $(call flow_reports,$(1),$(2))/5_1_grt_summary.txt
 route-$(1)-$(2): $(call flow_results,$(1),$(2))/5_route.odb $(call flow_reports,$(1),$(2))/5_route_summary.txt
@@ -164,7 +172,7 @@ $(foreach outline,base narrow,$(eval $(call flow_level,pampas_rce,$(outline),$(T
 
 $(eval $(call flow_closing,rce_pipe,base,,))
 $(eval $(call flow_abstract,base,$(PIPE_VIEW_STAGE),$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE))))
-$(eval $(call flow_closing,pampas_rce,base,$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE)),$(call pipe_views,base,$(PIPE_VIEW_STAGE))))
+$(eval $(call flow_closing,pampas_rce,base,$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE)),$(call pipe_views,base,$(PIPE_VIEW_STAGE)),$(call flow_results,rce_pipe,base)/6_final.gds))
 
 # Targets for both levels
 .PHONY: floorplan place narrow check-floorplan layout-images pipe-views cts route final

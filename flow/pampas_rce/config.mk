@@ -69,11 +69,25 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PIPE_ABSTRACT_DIR)/
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PIPE_ABSTRACT_DIR)/rce_pipe_fast.lib
 export HOLD_SLACK_MARGIN = 10
 
+# Clock tree: the trunk of the floorplan is built by hand, and the tree
+# builder gets only the leaf nets that the trunk hands it
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+
 # Repair after the tree in the hook, once the SDC has been read again: the port
 # budgets count from the mean clock arrival, which only the built tree gives.
 export TIMING_SDC = $(TOP_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# Every register beside a port needs about a tenth of the clock latency in
+# hold padding, because its budget counts from the mean arrival and both clock
+# paths take the 5% derates in full. That is over 20% of the cells, so hold
+# repair gets no cap of its own.
+export HOLD_BUFFER_PERCENT = 100
+
+# The GDS merge takes each partition's own layout
+PIPE_GDS ?= $(PROJECT_HOME)/build/rce_pipe/results/asap7/rce_pipe/$(OUTLINE)/6_final.gds
+export ADDITIONAL_GDS = $(PIPE_GDS)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
