@@ -155,6 +155,15 @@ SCAN_SHIFT_STAGE ?= 6_final
 scan-shift: $(call flow_results,rce_pipe,base)/$(SCAN_SHIFT_STAGE).odb $(call flow_results,pampas_rce,base)/$(SCAN_SHIFT_STAGE).odb
 	SCAN_SHIFT_FLOW_BUILD=$(BUILD_DIR) SCAN_SHIFT_STAGE=$(SCAN_SHIFT_STAGE) SCAN_SHIFT_DIR=$(BUILD)/scan_shift tools/scan_shift.sh
 
+# Supply sources of the top under the bump array of the integration notes,
+# from the M9 straps of the final layout
+BUMP_PITCH_UM := 40
+BUMP_PAD_UM := 16
+
+bump-sources: $(call flow_results,pampas_rce,base)/6_final.gds
+	python3 scripts/bump_sources.py --def $(call flow_results,pampas_rce,base)/6_final.def \
+	  --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) --out signoff/pampas_rce.bumps.toml
+
 # Equivalence of the last netlist of the flow with the RTL, at each level. The
 # layout adds SLVT cells, so both threshold voltages' slow views are read.
 PROVE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
@@ -221,5 +230,5 @@ ci:
 	echo "$$passed passed, $$opened open (listed in signoff/pending), $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: FORCE scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci

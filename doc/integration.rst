@@ -51,3 +51,22 @@ operation. In shift, ``scan_en``, ``scan_in`` and ``scan_out`` are timed with
 2.5 ns on each side of the 5 ns shift clocks. Each chain inverts once per
 flop, because the kit's scan flops have only an inverted output, so a chain of
 odd length returns its input inverted.
+
+Power
+-----
+
+The block is fed from the chip's bump array, whose place is assumed here as
+the integration assumption that sign-off uses. Each rail has its bumps on a
+40 um square grid over the whole block, with the VSS grid offset from the
+VDD grid by 20 um in both directions, and each bump's 16 um pad lands on the
+block's M9 straps of its own rail (1.6 um wide, a VDD and a VSS strap every
+21.6 um). Sign-off feeds each rail at three points on every strap of the rail
+under each pad, 280 bumps a rail. ``make bump-sources`` writes these points
+from the final layout into the top's sign-off configuration. A coarser bump
+array must be analysed again.
+
+The static drop limit of 3% per rail is shared as 1.0% inside each
+partition, which is fed over its M6 pins, and 2.0% at the top. Power is
+analysed on the testbench's workload, with 4 mW added for each 64 x 256
+macro and 1.5 mW for each 128 x 64 macro, and each partition at the top
+draws the power of its own sign-off run.

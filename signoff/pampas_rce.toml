@@ -1,4 +1,6 @@
-include = "signoff/pampas_rce.limits.toml"
+# The limits, and the supply sources under the bump array that the
+# integration notes state (written by make bump-sources)
+include = ["signoff/pampas_rce.limits.toml", "signoff/pampas_rce.bumps.toml"]
 design = "design.json"
 
 # clk and axi_clk come from one clock controller, axi_clk divided by two with
@@ -74,12 +76,13 @@ name = "shift"
 sdc = ["constraints/pampas_rce.shift.sdc"]
 
 # The partition, placed eight times. Its power at the top is that of its own
-# sign-off run, the 60 mW of its macros included, so no macro_mw is set here.; its RTL stays in the design
+# sign-off run, its macros included, so no macro_mw is set here. Its RTL
+# stays among the design files.
 [[macro]]
 name = "rce_pipe"
-lef = "build/rce_pipe/abstract/rce_pipe.lef"
+lef = "build/rce_pipe/abstract_6_final/rce_pipe.lef"
 gds = "build/rce_pipe/results/asap7/rce_pipe/base/6_final.gds"
-lib = { slow = "build/rce_pipe/abstract/rce_pipe_slow.lib", typical = "build/rce_pipe/abstract/rce_pipe_typical.lib", fast = "build/rce_pipe/abstract/rce_pipe_fast.lib" }
+lib = { slow = "build/rce_pipe/abstract_6_final/rce_pipe_slow.lib", typical = "build/rce_pipe/abstract_6_final/rce_pipe_typical.lib", fast = "build/rce_pipe/abstract_6_final/rce_pipe_fast.lib" }
 
 # memories inside the partition
 [[macro]]
