@@ -122,6 +122,27 @@ them empty.
      - 4,470
      - `First clock tree of the top <top_clock_first.rst>`_
 
+   * - first sign-off run, chains not stitched
+     - ``rce_pipe``
+     - sign-off
+     - +45.4
+     - 0
+     - -10.4 (shift)
+     - 0
+     - 0
+     - 4,933
+     - `First sign-off run of the partition <pipe_signoff_first.rst>`_
+   * - trunk and route
+     - ``pampas_rce``
+     - GDS
+     - +13.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,802
+     - `Clock trunk of the top <top_clock_trunk.rst>`_
+
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
 than the WNS of the layout estimate beside it.
