@@ -153,9 +153,9 @@ def trace(level, module, modules, partitions):
                 break
             name, pin = sources[0]
             cell, pins = module["instances"][name]
-            if cell.startswith(("BUF", "HB")):
+            if cell.startswith(("BUF", "HB", "CKBUF")):
                 net = pins.get("A", "")
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 flip = not flip
                 net = pins.get("A", "")
             elif cell.startswith("SDF") and pin == "QN":
