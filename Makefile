@@ -61,12 +61,12 @@ FLOW_SDC_DIR := $(BUILD)/constraints
 PIPE_SDC := $(FLOW_SDC_DIR)/rce_pipe.flow.sdc
 TOP_SDC := $(FLOW_SDC_DIR)/pampas_rce.flow.sdc
 
-$(eval $(call stamp_rule,$(BUILD),flow-sdc-rce_pipe,constraints/rce_pipe.func.sdc constraints/flow_scan_en.sdc))
-$(eval $(call stamp_rule,$(BUILD),flow-sdc-pampas_rce,constraints/pampas_rce.func.sdc constraints/flow_scan_en.sdc))
+$(eval $(call stamp_rule,$(BUILD),flow-sdc-rce_pipe,constraints/rce_pipe.func.sdc constraints/rce_pipe.flow_scan.sdc))
+$(eval $(call stamp_rule,$(BUILD),flow-sdc-pampas_rce,constraints/pampas_rce.func.sdc constraints/pampas_rce.flow_scan.sdc))
 
 $(FLOW_SDC_DIR)/%.flow.sdc: $(BUILD)/stamps/flow-sdc-%.sha256
 	@mkdir -p $(@D)
-	cat constraints/$*.func.sdc constraints/flow_scan_en.sdc > $@
+	cat constraints/$*.func.sdc constraints/$*.flow_scan.sdc > $@
 
 # synthesis of the partition
 PIPE_MODES := constraints/rce_pipe.func.sdc constraints/rce_pipe.shift.sdc
@@ -210,7 +210,9 @@ early-pampas_rce: $(PLACED_DEF_pampas_rce)
 CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck
 CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place narrow \
   early-rce_pipe early-pampas_rce check-floorplan final-rce_pipe-base equiv-rce_pipe-final \
-  flat-timing-rce_pipe@flat_timing
+  final-pampas_rce-base equiv-pampas_rce-final scan-shift clocks-rce_pipe-base@clock_report \
+  clocks-pampas_rce-base@clock_report flat-timing-rce_pipe@flat_timing flat-timing-pampas_rce@flat_timing \
+  slvt-share
 
 ci:
 	@rm -f $(CI_DIR)/*.result

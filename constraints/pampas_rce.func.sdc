@@ -51,10 +51,17 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports carry nothing while scan_en is held, and are timed in shift.
 # They get a tenth of the period here, so that nothing is unconstrained.
-set_input_delay {*}$outside -max 70 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 70 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chain 55 holds the axi_clk flops, so its ports go with axi_clk below.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 70 $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max 70 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
 
 # The chains run from the south pins to the first and last flop of each chain,
 # up to a partition 1 mm away, which no single cycle covers. With scan_en held
@@ -63,8 +70,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # equivalence proof of the final netlist with scan_en at 0, against an RTL that
 # never reads scan_in, shows that scan_in changes no state or output here.
 # Hold stays checked, and shift times both.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -from $clk_scan_in
+set_false_path -setup -to $clk_scan_out
 
 # AXI4-Lite clock: register interface, interrupt, reset
 set outside [at_mean_arrival axi_clk]
@@ -76,3 +83,10 @@ set_output_delay {*}$outside -max 700 [get_ports irq]
 set_output_delay {*}$outside -min 0 [get_ports irq]
 set_input_delay {*}$outside -max 700 [get_ports axi_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports axi_rst_n]
+
+# The axi_clk chain lies in the south strip beside its pins, so it keeps its
+# tenth of the clk period in full.
+set_input_delay {*}$outside -max 70 [get_ports {scan_in[55]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[55]}]
+set_output_delay {*}$outside -max 70 [get_ports {scan_out[55]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[55]}]
