@@ -25,6 +25,7 @@ if {[env_var_exists_and_non_empty HOLD_BUFFER_PERCENT]} {
   lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
 repair_timing_helper {*}$repair_args
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -47,7 +47,8 @@ flow_copy_pampas_rce = awk '/^ *module +rce_pipe *[(;]/ {skip = 1} !skip {print}
 FLOORPLAN_SCRIPTS = $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl \
   $(FLOW_DIR)/taps.tcl
 PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl
-CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/top_cts.tcl $(FLOW_DIR)/clock_report.tcl
+CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/top_cts.tcl $(FLOW_DIR)/clock_report.tcl \
+  $(FLOW_DIR)/port_buffers.tcl
 PIPE_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/pipe_macros.tcl $(FLOW_DIR)/pipe_pdn.tcl
 TOP_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/top_macros.tcl $(FLOW_DIR)/top_pdn.tcl
 
@@ -198,6 +199,18 @@ check-floorplan: $(PLACED_DEFS)
 
 # Pictures of the placed base outline for the documents
 layout-images: $(PROJECT_DIR)/doc/images/rce_pipe_placed.png $(PROJECT_DIR)/doc/images/pampas_rce_placed.png
+
+# Pictures of the routed base outline
+define routed_image
+$(PROJECT_DIR)/doc/images/$(1)_routed.png: $(call flow_results,$(1),base)/6_final.gds $(call flow_stamp,image)
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$(1),base,$(2)) run RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
+	  RUN_LOG_NAME_STEM=6_image OPENROAD_EXE=$(IMAGE_EXE) PLACED_DEF=$(call flow_results,$(1),base)/6_final.def IMAGE_FILE=$$@
+endef
+$(eval $(call routed_image,rce_pipe,))
+$(eval $(call routed_image,pampas_rce,$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE))))
+
+routed-images: $(PROJECT_DIR)/doc/images/rce_pipe_routed.png $(PROJECT_DIR)/doc/images/pampas_rce_routed.png
+.PHONY: routed-images
 
 $(PROJECT_DIR)/doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(call flow_stamp,image)
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$*,base) run RUN_SCRIPT=$(FLOW_DIR)/image.tcl \

@@ -1,4 +1,4 @@
-# Layout picture of a placed DEF
+# Layout picture of a DEF
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

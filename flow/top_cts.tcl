@@ -44,7 +44,9 @@ proc trunk::centre {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Place one buffer on a net and drive a new net of the same name from it
+# Place one buffer on a net and drive a new net from it. The net is named
+# apart from the buffer, because a SPEF name map that gives one name to both
+# loses the net's parasitics at sign-off.
 proc trunk::buffer {cell name x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -54,7 +56,7 @@ proc trunk::buffer {cell name x y input} {
   set inst [odb::dbInst_create $block $master $name]
   variable created
   set created($name) 1
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   set width [$master getWidth]
   set height [$master getHeight]
