@@ -44,6 +44,15 @@ proc trunk::centre {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Name of the buffer that drives a net of the trunk
+proc trunk::driver_name {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    error "trunk: net [$net getName] has no driver"
+  }
+  return [[$output getInst] getName]
+}
+
 # Place one buffer on a net and drive a new net from it. The net is named
 # apart from the buffer, because a SPEF name map that gives one name to both
 # loses the net's parasitics at sign-off.
@@ -314,7 +323,7 @@ proc trunk::build {} {
   # Report the taps' arrival: the balanced trunk must give them all the same
   retime
   foreach scene [clocks::scenes] {
-    set times [lmap {row net} $tap_nets {clocks::arrival [get_pins [$net getName]/Y] $scene}]
+    set times [lmap {row net} $tap_nets {clocks::arrival [get_pins [driver_name $net]/Y] $scene}]
     puts [format "trunk: taps at %.1f to %.1f ps (%s)" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $scene]
   }
 
@@ -373,7 +382,7 @@ proc trunk::build {} {
         set side [third [lindex $at 0] $middle_x $reach]
         set net [line [dict get $nodes $side net] [dict get $nodes $side point] $at clk_gate_${row}_$index]
         $iterm connect $net
-        lappend groups [dict create name clk_gate_${row}_$index kind gate driver [$net getName] \
+        lappend groups [dict create name clk_gate_${row}_$index kind gate driver [driver_name $net] \
           registers [registers_behind [list $iterm]]]
         lappend leaf_nets {*}[gated_nets [list $iterm]]
         incr index
@@ -392,7 +401,7 @@ proc trunk::build {} {
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
       set net [line [dict get $nodes $side net] [dict get $nodes $side point] $at clk_${side}_leaf_$row]
       move_loads $list $net
-      lappend groups [dict create name clk_${side}_leaf_$row kind leaf driver [$net getName] registers $list]
+      lappend groups [dict create name clk_${side}_leaf_$row kind leaf driver [driver_name $net] registers $list]
       lappend leaf_nets [$net getName]
     }
     puts "trunk: row $row at tap y [format %.2f $tap_y]: [dict size [dict filter $members key $row,*]] groups of sinks"
