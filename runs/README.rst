@@ -143,6 +143,17 @@ them empty.
      - 6,802
      - `Clock trunk of the top <top_clock_trunk.rst>`_
 
+   * - partition sign-off
+     - ``rce_pipe``
+     - SIGNOFF PASS
+     - +42.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,915
+     - `Partition sign-off <pipe_signoff.rst>`_
+
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
 than the WNS of the layout estimate beside it.
