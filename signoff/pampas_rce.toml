@@ -104,3 +104,16 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 what = "unread_input"
 names = ["ing*_desc[328]", "ing*_desc[329]", "ing*_desc[330]", "ing*_desc[331]", "ing*_desc[332]", "ing*_desc[333]", "ing*_desc[334]", "ing*_desc[335]", "ing*_desc[336]", "ing*_desc[337]", "ing*_desc[338]", "ing*_desc[339]", "ing*_desc[340]", "ing*_desc[341]", "ing*_desc[342]", "ing*_desc[343]", "ing*_desc[344]", "ing*_desc[345]", "ing*_desc[346]", "ing*_desc[347]", "ing*_desc[348]", "ing*_desc[349]", "ing*_desc[356]", "ing*_desc[357]", "ing*_desc[358]", "ing*_desc[359]"]
 reason = "the NSH base header's fields other than its TTL (descriptor bits 349:328 and 359:356) take no part in the lookup or the rewrite"
+
+# AXI4-Lite address bits that select a byte within a word
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so address bits 1:0 select nothing; byte lanes of a write are chosen by wstrb"
+
+# The chains' inputs while scan_en is held at 0
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "in func scan_en is held at 0, so no scan flop takes SI and scan_in reaches no state; the chains are timed as synchronous ports in shift"
