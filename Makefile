@@ -200,7 +200,9 @@ PLACED_DEF_pampas_rce := $(call flow_work,pampas_rce,base)/placed.def
 early-rce_pipe: $(PLACED_DEF_rce_pipe)
 	signoff run signoff/rce_pipe.toml --early $< --out $(SIGNOFF_DIR)/ci-early-rce_pipe
 
-early-pampas_rce: $(PLACED_DEF_pampas_rce)
+# The top's configuration names the finished partition's views, so the
+# early run of the top waits for them.
+early-pampas_rce: $(PLACED_DEF_pampas_rce) $(call pipe_views,base,$(PIPE_VIEW_STAGE))
 	signoff run signoff/pampas_rce.toml --early $< --out $(SIGNOFF_DIR)/ci-early-pampas_rce
 
 # Continuous integration in two lanes side by side: the bench with its mutants
