@@ -30,7 +30,7 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
      - ``scan_en`` passed through registered partition inputs and spine flops. In shift those flops load their chain neighbour, so the pipe's internal ``scan_en`` follows the shifted data.
      - high
      - ``scan_en`` is an unregistered, buffered net from the south pin to every scan flop and clock gate.
-     - Scan shift simulation of every chain with a 0011 flush (first full pass); the RTL registers no ``scan_en``.
+     - Scan shift simulation of every chain of both final netlists with a 0011 flush (``make scan-shift``, in CI); the RTL registers no ``scan_en``.
    * - 4
      - A table operation spans both resets: released together, a write accepted in the first AXI cycle reaches pipe 7 in reset; ``rst_n`` alone leaves the register file busy forever; a short ``axi_rst_n`` lets the old completion end the next command; a sender filling every cycle stalls the sequencer for all pipes.
      - high
@@ -90,7 +90,7 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
      - The top's IR analysis had no load for the eight partitions, whose macros alone draw about 60 mW each, so the M7 to M9 grid would pass without the current that it carries.
      - medium
      - Each partition is loaded at the top with its own measured power, macros and cells, over its M6 supply pins.
-     - Top-level IR analysis in the first full pass (``signoff/pending`` until it runs).
+     - Top-level IR analysis of the second sign-off run of the top, which passed with each partition at its own measured power (see the runs table).
    * - 16
      - ``scan_en`` was held by case analysis in both modes, so no mode timed it, and flops far from the pin could switch a shift cycle late.
      - medium

@@ -154,6 +154,27 @@ them empty.
      - 4,915
      - `Partition sign-off <pipe_signoff.rst>`_
 
+   * - top, first sign-off run (stopped before DRC)
+     - ``pampas_rce``
+     - sign-off
+     - -51.5
+     - -1,645
+     - -12.6
+     - 0
+     -
+     - 6,985
+     - `First sign-off run of the top <top_signoff_first.rst>`_
+   * - top, second sign-off run
+     - ``pampas_rce``
+     - sign-off (26 checks pass)
+     - +38.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,879
+     - `Second sign-off run of the top <top_signoff_second.rst>`_
+
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
 than the WNS of the layout estimate beside it.
