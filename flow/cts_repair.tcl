@@ -13,6 +13,15 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level may clock its rule macros ahead of its registers, by an offset found
+# from the S3 and S4 slack (macro_offset.tcl)
+if {[env_var_exists_and_non_empty RULE_MACRO_OFFSET_PS]} {
+  source [file join [file dirname [info script]] macro_offset.tcl]
+  macro_offset::apply $::env(RULE_MACRO_MASTER) $::env(RULE_MACRO_OFFSET_PS) \
+    $::env(RULE_MACRO_OFFSET_LEVELS) $::env(RULE_MACRO_OFFSET_TOLERANCE_PS) \
+    $::env(RULE_MACRO_LEAF_CELLS) [file join $::env(REPORTS_DIR) 4_cts_macro_offset.txt]
+}
+
 # Report the tree
 report_clock_skew -setup
 report_clock_skew -hold

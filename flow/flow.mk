@@ -47,7 +47,7 @@ flow_copy_pampas_rce = awk '/^ *module +rce_pipe *[(;]/ {skip = 1} !skip {print}
 FLOORPLAN_SCRIPTS = $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl \
   $(FLOW_DIR)/taps.tcl
 PLACE_SCRIPTS = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl
-CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/top_cts.tcl $(FLOW_DIR)/clock_report.tcl \
+CTS_SCRIPTS = $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/macro_offset.tcl $(FLOW_DIR)/top_cts.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/port_buffers.tcl
 PIPE_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/pipe_macros.tcl $(FLOW_DIR)/pipe_pdn.tcl
 TOP_FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/top_macros.tcl $(FLOW_DIR)/top_pdn.tcl

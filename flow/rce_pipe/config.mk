@@ -67,3 +67,14 @@ export HOLD_SLACK_MARGIN = 10
 export TIMING_SDC = $(PIPE_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# Clock the rule macros ahead of the registers by half the difference of
+# their S3 and S4 slack, at most 40 ps, feeding each macro's leaf buffer at
+# most three levels higher up the tree, where that slows the other branches
+# of the net by 6 ps at most; the leaf may become a smaller buffer, whose
+# input loads that net less (macro_offset.tcl)
+export RULE_MACRO_MASTER = fakeram7_64x256
+export RULE_MACRO_OFFSET_PS = 40
+export RULE_MACRO_OFFSET_LEVELS = 3
+export RULE_MACRO_OFFSET_TOLERANCE_PS = 6
+export RULE_MACRO_LEAF_CELLS = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
