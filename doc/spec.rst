@@ -445,6 +445,17 @@ delay, and the row's retiming and spine registers through leaf trees. The
 south strip's ``clk`` registers hang on a tap of the trunk itself, and the
 ``axi_clk`` tree is built to the same arrival.
 
+Inside a partition the rule macros are clocked ahead of the registers. An
+offset of d takes d from the S3 paths into a macro and gives it to the S4
+compare paths out of it, and adds d to the hold margin at the macro inputs.
+Each macro's wanted offset is half the difference of its worst S3 and S4
+setup slack after the tree is built, at most 40 ps. The tree gives each macro
+a leaf buffer of its own; the offset is made by feeding that buffer from a
+net up to three levels higher, the one nearest the wanted offset, where that
+slows no other branch of the net by more than 6 ps, so the register skew
+stays bounded. A macro whose S3 and S4 slack are near each other keeps its
+place in the tree.
+
 Partitions route signals on M1 to M6 and expose their supply on M6 straps
 over M5 straps and the M1 and M2 rails. The top routes signals up to M7 and
 carries power on M7 straps, with M8 and M9 as a mesh. The 3% static drop

@@ -25,6 +25,14 @@ namespace eval trunk {
   # Registers sampled for a group's mean arrival while balancing
   variable sample_size 64
 
+  # Routed over estimated delay of the top's own clock wiring and buffers.
+  # A partition's insertion comes from its routed view, while the top's part
+  # of every arrival is estimated from the placement, which routing then
+  # shortens. The balance aims at routed arrivals: a partition counts with its
+  # insertion divided by this ratio. The level's configuration sets it from a
+  # routed run (TRUNK_ESTIMATE_RATIO); 1 leaves the estimates as they are.
+  variable estimate_ratio 1.0
+
   # What the build leaves for the balance after the tree
   variable groups {}
   variable aligned {}
@@ -232,8 +240,12 @@ proc trunk::sample {iterms} {
 
 # Mean arrival of a group's registers, or of a partition's registers, at a scene
 proc trunk::group_arrival {group scene {full 0}} {
+  variable estimate_ratio
   if {[dict get $group kind] eq "partition"} {
-    return [clocks::block_arrival [pin_of [dict get $group iterm]] $scene]
+    set pin [pin_of [dict get $group iterm]]
+    set at [clocks::arrival $pin $scene]
+    set inside [expr {[clocks::block_arrival $pin $scene] - $at}]
+    return [expr {$at + $inside / $estimate_ratio}]
   }
   set registers [dict get $group registers]
   if {!$full} {
@@ -611,4 +623,7 @@ proc trunk::report_groups {} {
   }
 }
 
+if {[env_var_exists_and_non_empty TRUNK_ESTIMATE_RATIO]} {
+  set trunk::estimate_ratio $::env(TRUNK_ESTIMATE_RATIO)
+}
 trunk::build

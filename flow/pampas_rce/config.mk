@@ -73,6 +73,13 @@ export HOLD_SLACK_MARGIN = 10
 # builder gets only the leaf nets that the trunk hands it
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 
+# Routed over estimated delay of the top's clock wiring, from the routed run
+# in the record of the trunk's estimate: the registers' mean arrival fell
+# from 686.7 to 609.1 ps at SS (0.887) and from 488.2 to 427.6 ps at FF
+# (0.876), the partition pins' from 446.5 to 392.8 (0.880) and from 321.2 to
+# 280.0 (0.872). The balance then aims at routed arrivals (top_cts.tcl).
+export TRUNK_ESTIMATE_RATIO = 0.88
+
 # Repair after the tree in the hook, once the SDC has been read again: the port
 # budgets count from the mean clock arrival, which only the built tree gives.
 export TIMING_SDC = $(TOP_SDC)
