@@ -38,14 +38,21 @@ source /opt/signoff/sdc.tcl
 
 # Time scan_en as a port, not as a constant, so that setup and hold from its
 # pin to every scan flop and clock gate are checked. Chains get half the shift
-# period on each side of the block.
+# period on each side of the block. Chain 55 holds the axi_clk flops, so its
+# ports go with axi_clk below, as in the functional mode.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 2500 $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max 2500 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
 
 # Functional ports keep their functional budgets on the shift clocks.
 set_input_delay {*}$outside -max 280 [get_ports ing*]
@@ -64,3 +71,7 @@ set_output_delay {*}$outside -max 700 [get_ports irq]
 set_output_delay {*}$outside -min 0 [get_ports irq]
 set_input_delay {*}$outside -max 700 [get_ports axi_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports axi_rst_n]
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in[55]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[55]}]
+set_output_delay {*}$outside -max 2500 [get_ports {scan_out[55]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[55]}]
