@@ -33,6 +33,11 @@ set repair_args {}
 if {[env_var_exists_and_non_empty HOLD_BUFFER_PERCENT]} {
   lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
+# A level may free delay cells that the platform bans, for hold repair only:
+# the global route stage sets the bans again before its own repair.
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing_helper {*}$repair_args
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement

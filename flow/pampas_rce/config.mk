@@ -92,6 +92,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # repair gets no cap of its own.
 export HOLD_BUFFER_PERCENT = 100
 
+# Hold repair behind the tree may use the kit's delay cells, which the
+# platform's ban on every *xp* cell leaves out: one of them pads what takes
+# two or three small buffers.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # The GDS merge takes each partition's own layout
 PIPE_GDS ?= $(PROJECT_HOME)/build/rce_pipe/results/asap7/rce_pipe/$(OUTLINE)/6_final.gds
 export ADDITIONAL_GDS = $(PIPE_GDS)
