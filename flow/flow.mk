@@ -64,7 +64,7 @@ $(eval $(call stamp_rule,$(FLOW_STAMPS),floorplan-pampas_rce,$(TOP_FLOORPLAN_SCR
 $(eval $(call stamp_rule,$(FLOW_STAMPS),place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),report-place,$(FLOW_DIR)/report_place.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),cts,$(CTS_SCRIPTS)))
-$(eval $(call stamp_rule,$(FLOW_STAMPS),final,$(FLOW_DIR)/layer_rc.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),final,$(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_hook.tcl $(FLOW_DIR)/eco_hold_swap.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),report-stage,$(FLOW_DIR)/report_stage.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),abstract,$(FLOW_DIR)/write_abstract.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),image,$(FLOW_DIR)/image.tcl))

@@ -102,4 +102,10 @@ PIPE_GDS ?= $(PROJECT_HOME)/build/rce_pipe/results/asap7/rce_pipe/$(OUTLINE)/6_f
 export ADDITIONAL_GDS = $(PIPE_GDS)
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_hook.tcl
+
+# ECO on the routed database ahead of the final report: SLVT flavours of the
+# hold cells on paths under 30 ps of setup slack at SS, where every path
+# through the cell keeps 10 ps of hold at FF (eco_hold_swap.tcl)
+export ECO_SETUP_TARGET_PS = 30
+export ECO_HOLD_MARGIN_PS = 10
