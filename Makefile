@@ -205,6 +205,44 @@ early-rce_pipe: $(PLACED_DEF_rce_pipe)
 early-pampas_rce: $(PLACED_DEF_pampas_rce) $(call pipe_views,base,$(PIPE_VIEW_STAGE))
 	signoff run signoff/pampas_rce.toml --early $< --out $(SIGNOFF_DIR)/ci-early-pampas_rce
 
+# Hand-off views of the base outline for chip integration, copied into
+# build/handoff: each level's GDS, final netlist, SPEF and constraints by
+# mode, and its LEF and Liberty at the slow, typical and fast corner
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(call pipe_views,base,$(PIPE_VIEW_STAGE)) $(TOP_VIEWS) \
+  $(call flow_results,rce_pipe,base)/6_final.gds $(call flow_results,pampas_rce,base)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/rce_pipe $(HANDOFF_DIR)/pampas_rce
+	cp $(call pipe_views,base,$(PIPE_VIEW_STAGE)) $(HANDOFF_DIR)/rce_pipe/
+	cp $(TOP_VIEWS) $(HANDOFF_DIR)/pampas_rce/
+	for level in rce_pipe pampas_rce; do \
+	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
+	  cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v && \
+	  cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: views in $(HANDOFF_DIR)"
+
+# Sign-off of every level from the sources: both levels to GDS, the
+# partition's run and then the top's, and the project's own scripts. Every
+# step runs, also after a failure; the last line counts them.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := scan-shift flat-timing slvt-share clocks-rce_pipe-base clocks-pampas_rce-base \
+  equiv-rce_pipe-final equiv-pampas_rce-final check-floorplan xcheck
+
+signoff: final-rce_pipe-base final-pampas_rce-base
+	@failed=0; \
+	signoff run signoff/rce_pipe.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rce_pipe || failed=$$((failed + 1)); \
+	signoff run signoff/pampas_rce.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/pampas_rce || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed of $$((2 + $(words $(OWN_CHECKS)))) steps failed"; \
+	test $$failed -eq 0
+
 # Continuous integration in two lanes side by side: the bench with its mutants
 # and coverage, and the flow from synthesis to the final layouts with the
 # checks on them. Every step runs, also after a failure, and its log goes to
@@ -234,5 +272,5 @@ ci:
 	echo "$$passed passed, $$opened open (listed in signoff/pending), $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: FORCE bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE handoff signoff bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci

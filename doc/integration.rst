@@ -48,7 +48,8 @@ through the top's own flops (chain 55 holds the ``axi_clk`` flops alone).
 Hold ``scan_en`` at 0 in functional operation. ``scan_out`` carries chain data
 only while ``scan_en`` is 1, so the chip must not read it in functional
 operation. In shift, ``scan_en``, ``scan_in`` and ``scan_out`` are timed with
-2.5 ns on each side of the 5 ns shift clocks. Each chain inverts once per
+2.5 ns on each side of the 5 ns shift clocks, chain 55's ports against
+``axi_clk`` and the others against ``clk``. Each chain inverts once per
 flop, because the kit's scan flops have only an inverted output, so a chain of
 odd length returns its input inverted.
 
@@ -70,3 +71,22 @@ partition, which is fed over its M6 pins, and 2.0% at the top. Power is
 analysed on the testbench's workload, with 4 mW added for each 64 x 256
 macro and 1.5 mW for each 128 x 64 macro, and each partition at the top
 draws the power of its own sign-off run.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of the base outline into
+``build/handoff``, one folder a level, with a ``SHA256SUMS`` list: the GDS
+(the partitions' layouts merged into the top's), the final netlist, the
+extracted SPEF, the ``func`` and ``shift`` constraints, the LEF abstract and
+Liberty timing views at the slow, typical and fast corner. Each Liberty view
+is written in a session with only its own corner loaded, from the final
+constraints without their input driving cells, so that no view carries
+another corner's delays or the port driver's delay.
+
+The port budgets count from the mean clock arrival at the block's own
+registers. In the routed top the ``clk`` registers sit 620.8 to 658.9 ps
+(mean 640.8 ps) after the ``clk`` pin at SS and 432.7 to 462.1 ps (mean
+445.4 ps) at FF, and the ``axi_clk`` registers 632.6 ps and 434.7 ps on
+mean (``make clocks-pampas_rce-base`` on the layout of the third sign-off
+run of the top). The Liberty views carry these latencies in their arcs.

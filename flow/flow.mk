@@ -215,3 +215,23 @@ routed-images: $(PROJECT_DIR)/doc/images/rce_pipe_routed.png $(PROJECT_DIR)/doc/
 $(PROJECT_DIR)/doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(call flow_stamp,image)
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$*,base) run RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=3_image OPENROAD_EXE=$(IMAGE_EXE) PLACED_DEF=$< IMAGE_FILE=$@
+
+# Views of the finished top for chip integration, each corner in a session of
+# its own, from the routed top with the partition's finished views
+TOP_VIEW_DIR = $(call flow_work,pampas_rce,base)/abstract_6_final
+PIPE_FINAL_VIEWS = $(call pipe_view_dir,base,$(PIPE_VIEW_STAGE))
+
+define top_view
+$(TOP_VIEW_DIR)/pampas_rce_$(1).lib: $(call flow_results,pampas_rce,base)/6_final.odb $(call flow_stamp,abstract) $(3)
+	@echo "flow: pampas_rce base: $(1) view from 6_final"
+	$(call flow_make,pampas_rce,base,$(PIPE_FINAL_VIEWS)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=6_final_abstract_$(1) CORNER=$(2) CORNERS= ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_VIEW_DIR)
+endef
+$(eval $(call top_view,slow,WC,))
+$(eval $(call top_view,typical,TC,| $(TOP_VIEW_DIR)/pampas_rce_slow.lib))
+$(eval $(call top_view,fast,BC,| $(TOP_VIEW_DIR)/pampas_rce_typical.lib))
+$(TOP_VIEW_DIR)/pampas_rce.lef: $(TOP_VIEW_DIR)/pampas_rce_slow.lib
+
+TOP_VIEWS = $(addprefix $(TOP_VIEW_DIR)/,pampas_rce.lef pampas_rce_slow.lib pampas_rce_typical.lib pampas_rce_fast.lib)
+top-views: $(TOP_VIEWS)
+.PHONY: top-views
