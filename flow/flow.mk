@@ -64,7 +64,11 @@ $(eval $(call stamp_rule,$(FLOW_STAMPS),floorplan-pampas_rce,$(TOP_FLOORPLAN_SCR
 $(eval $(call stamp_rule,$(FLOW_STAMPS),place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),report-place,$(FLOW_DIR)/report_place.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),cts,$(CTS_SCRIPTS)))
-$(eval $(call stamp_rule,$(FLOW_STAMPS),final,$(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_hook.tcl $(FLOW_DIR)/eco_hold_swap.tcl))
+# The final stage reads the hook only where a level's configuration names it,
+# so each level has its own stamp: a change to the top's hook leaves the
+# partition's GDS, which its own sign-off run judged, as it is.
+$(eval $(call stamp_rule,$(FLOW_STAMPS),final-rce_pipe,$(FLOW_DIR)/rce_pipe/config.mk))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),final-pampas_rce,$(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_hook.tcl $(FLOW_DIR)/eco_hold_swap.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),report-stage,$(FLOW_DIR)/report_stage.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),abstract,$(FLOW_DIR)/write_abstract.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),image,$(FLOW_DIR)/image.tcl))
@@ -113,7 +117,7 @@ $(call flow_results,$(1),$(2))/5_route.odb: $(call flow_results,$(1),$(2))/5_1_g
 	@echo "flow: $(1) $(2): detailed route"
 	$(call flow_make,$(1),$(2),$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,final) $(5)
+$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,final-$(1)) $(5)
 	@echo "flow: $(1) $(2): final report and GDS"
 	$(call flow_make,$(1),$(2),$(3)) do-finish do-gds
 
