@@ -174,6 +174,56 @@ them empty.
      - 0
      - 6,879
      - `Second sign-off run of the top <top_signoff_second.rst>`_
+   * - partition, rule macros clocked ahead, sign-off
+     - ``rce_pipe``
+     - SIGNOFF PASS
+     - +53.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,953
+     - `Partition sign-off <pipe_signoff.rst>`_
+   * - top, trunk aimed at routed arrivals
+     - ``pampas_rce``
+     - GDS
+     - +15.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,218
+     - `Rule macros' clock offset and the trunk's routed aim <clock_offsets.rst>`_
+   * - top, HB delay cells for hold repair
+     - ``pampas_rce``
+     - GDS
+     - +9.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,601
+     - `Third sign-off run of the top <top_signoff_third.rst>`_
+   * - top, hold cell swap on the routed database
+     - ``pampas_rce``
+     - GDS
+     - +30.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,601
+     - `Third sign-off run of the top <top_signoff_third.rst>`_
+   * - top, third sign-off run
+     - ``pampas_rce``
+     - sign-off (28 checks pass; levels open)
+     - +14.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,601
+     - `Third sign-off run of the top <top_signoff_third.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
