@@ -148,6 +148,11 @@ PASS::
    * - lines, branches, mutants (all, control)
      - 100%, 100%, 90%, 90%
 
+The partition's GDS was then written again by a final stage that shared its
+input stamp with the top's (same DEF and netlist, new header time), so the
+run was repeated on that GDS at commit ``62b96a0`` with ``-j 6`` (40
+minutes): SIGNOFF PASS again, with the same 28 checks and the same figures.
+
 What was not checked
 --------------------
 
