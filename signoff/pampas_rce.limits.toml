@@ -66,3 +66,17 @@ min = 1.19
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline at the starting utilization: eight partitions of at most
+# 50,300 um2 stacked with their channels and the control strip
+[[goal]]
+figure = "die_area_um2"
+max = 471000
+
+# About 3.5 times as tall as wide; the narrow outline gives up the north 4%
+# of the height, so the lower bound also serves it
+[[goal]]
+figure = "aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 3.15
+max = 3.7

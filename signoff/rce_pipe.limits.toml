@@ -38,3 +38,9 @@ min = 1.19
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline at 56% starting utilization of the frozen netlist's cells and
+# macros (3,574 um2 and 24,032 um2), with room for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 50300
