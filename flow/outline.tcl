@@ -19,18 +19,28 @@ namespace eval outline {
 
   variable utilization {base 0.56 narrow 0.58}
 
-  # partition columns: the way columns take the west share of the width
-  variable way_share 0.82
-  variable way_pitch 44.064
-  variable compare_channel 10.8
+  # partition columns: seven way columns from the west edge, then the flow
+  # bank's two columns, then a margin for the east pins' wires
+  # The way pitch is a whole number of eight sites, so that every rule macro
+  # keeps the pin phase of the first; the compare channel west of each rule
+  # macro takes the rest of the pitch.
+  variable way_pitch 42.336
   # The flow macros' pins are 24 nm wide at the west edge, and the router
   # reaches them cleanly only where an M3 and an M5 track both run through
   # them. Every column therefore starts on a site that is odd and 5 or 7 in
-  # eight, and the pitch is a whole number of block grids, 33, which also
-  # keeps each column's pins 0.9 um or more from the M5 strap pairs. Columns
-  # off that phase left the router 650 to 900 faults at their pins.
-  variable flow_gap 7.722
+  # eight, the pitch is a whole number of block grids, 33, and the gap after
+  # the last way column keeps each column's pins 0.9 um or more from the M5
+  # strap pairs. Columns off that phase left the router 650 to 900 faults at
+  # their pins.
+  variable flow_gap 8.154
   variable flow_pitch 14.256
+  # The flow bank stands in two columns of four macros, the low halves in the
+  # west column and the high halves in the east one, bank 0 south: each
+  # bank's two halves share one height, and the stack spans the partition's
+  # height beside the way select instead of taking four columns of width.
+  variable flow_columns 2
+  variable flow_stack 4
+  variable east_margin 8.424
   variable halo {1.08 0.54}
   variable top_clearance 0.54
   variable min_band 24.0
@@ -68,7 +78,10 @@ proc outline::snap_down {value grid} {
   return [format %.4f [expr {floor($value / $grid + 1e-6) * $grid}]]
 }
 
-set outline::pipe_width [outline::snap_up [expr {$outline::ways * $outline::way_pitch / $outline::way_share}] $outline::block_grid_x]
+set outline::compare_channel [outline::snap_down [expr {$outline::way_pitch - [lindex $outline::rule_macro 0]}] $outline::site]
+
+set outline::pipe_width [outline::snap_up [expr {$outline::ways * $outline::way_pitch + $outline::flow_gap \
+  + ($outline::flow_columns - 1) * $outline::flow_pitch + [lindex $outline::flow_macro 0] + $outline::east_margin}] $outline::block_grid_x]
 
 proc outline::macro_area {} {
   variable rule_macro
@@ -119,7 +132,7 @@ proc outline::pipe_height {name} {
   variable top_clearance
   variable min_band
   set base [pipe_height_at base]
-  set least [expr {2 * [lindex $rule_macro 1] + $min_band + $top_clearance}]
+  set least [expr {max(2 * [lindex $rule_macro 1] + $min_band, [flow_stack_height]) + $top_clearance}]
   while 1 {
     set limit [snap_down [expr {$narrow_share * [snap_up [top_height_for $base base] $track]}] $track]
     set narrow [pipe_height_at narrow]
@@ -128,6 +141,9 @@ proc outline::pipe_height {name} {
     }
     if {$narrow >= $least} {
       break
+    }
+    if {[pipe_height_at narrow] < $least} {
+      error "outline: the narrow core at its utilization is [pipe_height_at narrow] um tall, under the $least um that the macro rows need"
     }
     set base [format %.4f [expr {$base + $row}]]
   }
@@ -203,25 +219,46 @@ proc outline::rule_column_x {way} {
   return [format %.4f [expr {$way * $way_pitch + $compare_channel}]]
 }
 
-proc outline::flow_column_x {bank} {
+# Column of the flow bank's low (0) or high (1) halves
+proc outline::flow_column_x {column} {
   variable ways
   variable way_pitch
   variable flow_gap
   variable flow_pitch
-  return [format %.4f [expr {$ways * $way_pitch + $flow_gap + $bank * $flow_pitch}]]
+  return [format %.4f [expr {$ways * $way_pitch + $flow_gap + $column * $flow_pitch}]]
 }
 
-# Both macros of a flow bank stand over the middle of the band
-proc outline::flow_rows {} {
-  variable rule_macro
+# Pitch of the flow bank's rows, on the macro grid
+proc outline::flow_row_pitch {} {
   variable flow_macro
   variable macro_grid
-  lassign [rule_rows] b_row a_row
-  set middle [expr {($b_row + [lindex $rule_macro 1] + $a_row) / 2.0}]
-  set height [lindex $flow_macro 1]
-  set low [snap_down [expr {$middle - $height}] $macro_grid]
-  set high [snap_up [expr {$low + $height}] $macro_grid]
-  return [list $low $high]
+  return [snap_up [lindex $flow_macro 1] $macro_grid]
+}
+
+proc outline::flow_stack_height {} {
+  variable flow_stack
+  variable flow_macro
+  return [expr {($flow_stack - 1) * [flow_row_pitch] + [lindex $flow_macro 1]}]
+}
+
+# Rows of the banks, bank 0 south, the stack centred on the narrow core
+proc outline::flow_rows {} {
+  variable flow_stack
+  variable macro_grid
+  set low [snap_down [expr {([pipe_height narrow] - [flow_stack_height]) / 2.0}] $macro_grid]
+  set rows {}
+  for {set row 0} {$row < $flow_stack} {incr row} {
+    lappend rows [format %.4f [expr {$low + $row * [flow_row_pitch]}]]
+  }
+  return $rows
+}
+
+# Region of the middle reset stage: the west column, 10 um tall, half way up the top
+proc outline::reset_middle_box {name} {
+  variable margin
+  variable west_column
+  set middle [expr {[top_height $name] / 2.0}]
+  return [list $margin [format %.4f [expr {$middle - 5.0}]] [format %.4f [expr {$margin + $west_column}]] [format %.4f [expr {$middle + 5.0}]]]
 }
 
 proc outline::utilization_of {name} {

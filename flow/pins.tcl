@@ -69,9 +69,10 @@ if {[$block getName] eq "rce_pipe"} {
   # Keep the clock in the west compare channel, under the top's clock taps
   place_row [sorted_pins {^clk$}] south M5 [expr {$::outline::compare_channel / 2.0}] 0.192
 
-  # Reset and scan enter in the east zone, clear of the rule macros
+  # Reset and scan enter in the gap between the last way column and the flow
+  # bank, clear of the macros
   set east_zone [expr {$::outline::ways * $::outline::way_pitch + $::outline::flow_gap / 2.0}]
-  place_row [sorted_pins {^(rst_n|scan_)}] south M5 [expr {$east_zone + 8.0}] 0.192
+  place_row [sorted_pins {^(rst_n|scan_)}] south M5 $east_zone 0.192
 } else {
   # Give each pipe its west and east pins inside the span that it covers in both outlines
   set narrowest 1e9

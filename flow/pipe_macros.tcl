@@ -62,13 +62,17 @@ foreach inst $rule_macros {
 }
 puts "macros: $expected rule macros in $::outline::ways way columns, rows at $b_row and $a_row um, band [outline::band] um"
 
-# Sort the flow macros into banks, low half south
+# Sort the flow macros into banks: bank b in row b from the south, its low
+# half in the west column and its high half in the east one
 set flow_macros [macros_of fakeregfile_128x64]
 set expected [expr {2 * $::outline::flow_banks}]
 if {[llength $flow_macros] != $expected} {
   error "macros: found [llength $flow_macros] fakeregfile_128x64, expected $expected"
 }
-lassign [outline::flow_rows] low_row high_row
+if {$::outline::flow_stack != $::outline::flow_banks || $::outline::flow_columns != 2} {
+  error "macros: the flow bank's stack of $::outline::flow_stack in $::outline::flow_columns columns does not hold $::outline::flow_banks banks"
+}
+set flow_rows [outline::flow_rows]
 foreach inst $flow_macros {
   set name [$inst getName]
   set bank [index_after bank $name]
@@ -82,10 +86,10 @@ foreach inst $flow_macros {
     error "macros: two macros for bank $bank half $half"
   }
   set placed($bank,$half) $name
-  set row [expr {$half eq "low" ? $low_row : $high_row}]
-  place_at $inst [outline::flow_column_x $bank] $row R0
+  set column [expr {$half eq "low" ? 0 : 1}]
+  place_at $inst [outline::flow_column_x $column] [lindex $flow_rows $bank] R0
 }
-puts "macros: $expected flow macros in $::outline::flow_banks columns, rows at $low_row and $high_row um"
+puts "macros: $expected flow macros in $::outline::flow_columns columns of $::outline::flow_stack, rows at $flow_rows um"
 
 # Give every macro its halo; the row cut keeps the same margin. The names
 # differ from the stock step's, which shares this scope and reads its own halo.

@@ -42,3 +42,17 @@ foreach inst $partitions {
   odb::dbBox_create $inst $partition_halo_x $partition_halo_y $partition_halo_x $partition_halo_y
 }
 puts "partitions: channels of [outline::channel $outline_name] um"
+
+# Hold the middle reset stage half way up the west column. The rows take
+# their reset from it; placed in the south strip, it missed setup by 95 ps.
+set reset_stage [$block findInst {u_reset_middle.stage_q$_DFF_P_}]
+if {$reset_stage eq "NULL"} {
+  error "reset: no u_reset_middle stage in the netlist"
+}
+lassign [outline::reset_middle_box $outline_name] x0 y0 x1 y1
+set reset_region [odb::dbRegion_create $block reset_middle]
+odb::dbBox_create $reset_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+set reset_group [odb::dbGroup_create $reset_region reset_middle]
+$reset_group addInst $reset_stage
+puts "reset: [$reset_stage getName] held to $x0 $y0 $x1 $y1"

@@ -17,6 +17,12 @@ UTILIZATION_SLACK = 0.06
 # 0.35 points at these outlines.
 UTILIZATION_TOLERANCE = 0.005
 
+# Base top about 3.5 times as tall as wide, within 5%; the narrow top gives up
+# the north 4% of the height, to the track grid
+ASPECT = (3.33, 3.68)
+NARROW_SHARE = 0.96
+NARROW_SHARE_TOLERANCE = 0.0005
+
 # Scan chains of each level, the spread allowed around the mean of a level's
 # clk chains, and the flop count that every chain must stay near
 SCAN_CHAINS = {"rce_pipe": 6, "pampas_rce": 56}
@@ -390,6 +396,38 @@ def check_partitions(design, pipe, label):
            if not off else "a partition is off the track grid")
 
 
+def check_outline_shape(base, narrow):
+    """The base top about 3.5 times as tall as wide, the narrow one 0.96 of its height at the same width"""
+    width = um(base, base["die"][2] - base["die"][0])
+    height = um(base, base["die"][3] - base["die"][1])
+    ratio = height / width
+    report(ASPECT[0] <= ratio <= ASPECT[1], "pampas_rce base aspect",
+           f"{width:.3f} x {height:.3f} um, height over width {ratio:.3f}, target {ASPECT[0]} to {ASPECT[1]}")
+    narrow_width = um(narrow, narrow["die"][2] - narrow["die"][0])
+    narrow_height = um(narrow, narrow["die"][3] - narrow["die"][1])
+    share = narrow_height / height
+    ok = abs(narrow_width - width) < 1e-6 and abs(share - NARROW_SHARE) <= NARROW_SHARE_TOLERANCE
+    report(ok, "pampas_rce narrow height",
+           f"{narrow_width:.3f} x {narrow_height:.3f} um, {share:.4f} of the base height at "
+           f"{'the same' if abs(narrow_width - width) < 1e-6 else 'another'} width, target {NARROW_SHARE}")
+
+
+def check_reset_stage(design, box, label):
+    """The middle reset stage stays in its region half way up the west column"""
+    dbu = design["dbu"]
+    found = [(name, component) for name, component in design["components"].items()
+             if name.replace("\\", "").startswith("u_reset_middle.")]
+    if len(found) != 1:
+        report(False, f"pampas_rce {label} middle reset stage", f"{len(found)} cells of u_reset_middle, expected one")
+        return
+    name, component = found[0]
+    x, y = um(design, component["x"]), um(design, component["y"])
+    ok = box[0] <= x <= box[2] and box[1] <= y <= box[3]
+    report(ok, f"pampas_rce {label} middle reset stage",
+           f"at {x:.3f} {y:.3f} um, region {' '.join(f'{value:.3f}' for value in box)} "
+           f"(west column, half way up the top)")
+
+
 def check_top_pins(base, narrow):
     moved = []
     kept = 0
@@ -686,6 +724,9 @@ def main():
         check_halos(design, sizes, halo, {"rce_pipe"}, name)
         check_taps(design, sizes, name)
     check_top_pins(top, top_narrow)
+    check_outline_shape(top, top_narrow)
+    for design, name in ((top, "base"), (top_narrow, "narrow")):
+        check_reset_stage(design, [float(value) for value in outline(args.flow, "reset_middle_box", name)], name)
 
     # Hold both levels to their routing layers and scan state
     print("check_floorplan: layers and scan", flush=True)
