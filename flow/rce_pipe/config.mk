@@ -42,9 +42,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pipe_pdn.tcl
 export SCAN_STITCHED = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Routing layers: signals stay on M1 to M6 inside the partition
+# Routing layers: signals stay on M1 to M6 inside the partition, the clock
+# tree's own wires on M5 and M6, which have the least resistance
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
 
 # Placement
@@ -61,6 +62,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+
+# The tree takes SLVT buffers. Every port budget at the top loses the
+# derates of the whole clock latency, which the LVT tree made 42 ps longer.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # Repair after the tree in the hook, once the SDC has been read again: the port
 # budgets count from the mean clock arrival, which only the built tree gives.
