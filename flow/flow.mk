@@ -17,8 +17,12 @@ FLOW_CORES ?= 8
 # Keep the stock bans, allow the scan flops and clock gates, and ban the flops without a scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Pictures are drawn by OpenROAD itself, whatever runs the layout
+# Pictures are drawn by OpenROAD itself, whatever runs the layout. The final
+# report's parasitics come from OpenROAD's extraction as well, because the
+# layout tool's own extraction shapes long wires differently: the top's clock
+# arrived 26 ps earlier with it than at sign-off.
 IMAGE_EXE ?= openroad
+EXTRACT_EXE ?= openroad
 
 # Work folders: build/LEVEL for the base outline, build/narrow/LEVEL for the narrow one
 flow_work = $(if $(filter narrow,$(2)),$(BUILD_DIR)/narrow/$(1),$(BUILD_DIR)/$(1))
@@ -36,6 +40,8 @@ flow_make = flock $(BUILD_DIR)/.layout.lock $(MAKE) --no-print-directory -f $(FL
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PIPE_ABSTRACT_DIR=$(if $(3),$(3),$(call flow_work,rce_pipe,$(2))/abstract) \
   PIPE_GDS=$(call flow_results,rce_pipe,$(2))/6_final.gds \
+  SIGNOFF_SPEF=$(call flow_results,$(1),$(2))/5_route_signoff.spef \
+  $(if $(filter narrow,$(2)),$(NARROW_FLOW_ARGS)) \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.v \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.sdc
 
@@ -68,8 +74,10 @@ $(eval $(call stamp_rule,$(FLOW_STAMPS),cts,$(CTS_SCRIPTS)))
 # so each level has its own stamp: a change to the top's hook leaves the
 # partition's GDS, which its own sign-off run judged, as it is.
 $(eval $(call stamp_rule,$(FLOW_STAMPS),final-rce_pipe,$(FLOW_DIR)/rce_pipe/config.mk))
-$(eval $(call stamp_rule,$(FLOW_STAMPS),final-pampas_rce,$(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_hook.tcl $(FLOW_DIR)/eco_hold_swap.tcl))
-$(eval $(call stamp_rule,$(FLOW_STAMPS),report-stage,$(FLOW_DIR)/report_stage.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),final-pampas_rce,$(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_hook.tcl $(FLOW_DIR)/eco_hold_swap.tcl \
+  $(FLOW_DIR)/signoff_view.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),extract,$(FLOW_DIR)/stage_def.tcl $(FLOW_DIR)/extract_signoff.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),report-stage,$(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/signoff_view.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),abstract,$(FLOW_DIR)/write_abstract.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),image,$(FLOW_DIR)/image.tcl))
 
@@ -103,7 +111,9 @@ endef
 
 # Stages from the clock tree to the GDS: $(1) level, $(2) outline, $(3) partition
 # views that these stages read instead of the placed ones, $(4) the files of those
-# views, $(5) the GDS of the partitions that the final layout merges
+# views, $(5) the GDS of the partitions that the final layout merges. The GDS
+# gets fixed header times, so that a layout written again gives the same file,
+# and the top's levels check finds the partition's sign-off run on it.
 define flow_closing
 $(call flow_results,$(1),$(2))/4_cts.odb: $(call flow_results,$(1),$(2))/3_place.odb $(call flow_stamp,cts) $(4)
 	@echo "flow: $(1) $(2): clock tree"
@@ -117,9 +127,18 @@ $(call flow_results,$(1),$(2))/5_route.odb: $(call flow_results,$(1),$(2))/5_1_g
 	@echo "flow: $(1) $(2): detailed route"
 	$(call flow_make,$(1),$(2),$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,final-$(1)) $(5)
+$(call flow_results,$(1),$(2))/5_route_signoff.spef: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,extract)
+	@echo "flow: $(1) $(2): extraction of the routed layout"
+	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/stage_def.tcl RUN_LOG_NAME_STEM=5_route_def \
+	  DEF_STAGE=5_route EXTRACT_DEF=$(call flow_results,$(1),$(2))/5_route.def
+	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/extract_signoff.tcl RUN_LOG_NAME_STEM=5_route_extract \
+	  OPENROAD_EXE=$(EXTRACT_EXE) EXTRACT_DEF=$(call flow_results,$(1),$(2))/5_route.def
+
+$(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb \
+  $(call flow_results,$(1),$(2))/5_route_signoff.spef $(call flow_stamp,final-$(1)) $(5)
 	@echo "flow: $(1) $(2): final report and GDS"
 	$(call flow_make,$(1),$(2),$(3)) do-finish do-gds
+	python3 $(PROJECT_DIR)/scripts/gds_fixed_time.py $(call flow_results,$(1),$(2))/6_final.gds
 
 $(call flow_reports,$(1),$(2))/%_clocks.txt: $(call flow_results,$(1),$(2))/%.odb $(call flow_stamp,cts)
 	@echo "flow: $(1) $(2): clock report of $$*"
@@ -171,19 +190,21 @@ PIPE_VIEW_STAGE ?= 6_final
 pipe_view_dir = $(call flow_work,rce_pipe,$(1))/$(if $(2),abstract_$(2),abstract)
 pipe_views = $(addprefix $(call pipe_view_dir,$(1),$(2))/,rce_pipe.lef rce_pipe_slow.lib rce_pipe_typical.lib rce_pipe_fast.lib)
 
-$(foreach outline,base narrow,$(eval $(call flow_level,rce_pipe,$(outline),$(PIPE_NETLIST),$(PIPE_SDC),$(PIPE_FLOORPLAN_SCRIPTS),)))
-$(foreach outline,base narrow,$(eval $(call flow_abstract,$(outline),3_place,$(call pipe_view_dir,$(outline)))))
-$(foreach outline,base narrow,$(eval $(call flow_level,pampas_rce,$(outline),$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_SCRIPTS),$(call pipe_views,$(outline)))))
+$(eval $(call flow_level,rce_pipe,base,$(PIPE_NETLIST),$(PIPE_SDC),$(PIPE_FLOORPLAN_SCRIPTS),))
+$(eval $(call flow_abstract,base,3_place,$(call pipe_view_dir,base)))
+$(eval $(call flow_level,pampas_rce,base,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_SCRIPTS),$(call pipe_views,base)))
 
 $(eval $(call flow_closing,rce_pipe,base,,))
 $(eval $(call flow_abstract,base,$(PIPE_VIEW_STAGE),$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE))))
 $(eval $(call flow_closing,pampas_rce,base,$(call pipe_view_dir,base,$(PIPE_VIEW_STAGE)),$(call pipe_views,base,$(PIPE_VIEW_STAGE)),$(call flow_results,rce_pipe,base)/6_final.gds))
 
+# The narrow revision, an ECO of the base's final layouts
+include $(PROJECT_DIR)/eco/narrow.mk
+
 # Targets for both levels
-.PHONY: floorplan place narrow check-floorplan layout-images pipe-views cts route final
+.PHONY: floorplan place check-floorplan layout-images pipe-views cts route final
 floorplan: floorplan-rce_pipe-base floorplan-pampas_rce-base
 place: place-rce_pipe-base $(call pipe_views,base) place-pampas_rce-base
-narrow: place-rce_pipe-narrow $(call pipe_views,narrow) place-pampas_rce-narrow
 
 # Partition from the clock tree to the GDS, base outline
 cts: cts-rce_pipe-base

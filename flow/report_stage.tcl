@@ -5,9 +5,13 @@ set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 
-# Take extracted wires once routed, global routes or estimates before
-# The timer sees extracted wires only once they are read back from SPEF
-if {[string match 6_* $stage] || [string match 5_2* $stage] || $stage eq "5_route"} {
+# Take sign-off's view of the final stage, extracted wires once routed,
+# global routes or estimates before. The timer sees extracted wires only once
+# they are read back from SPEF.
+if {$stage eq "6_final"} {
+  source [file join [file dirname [info script]] signoff_view.tcl]
+  signoff_view::load
+} elseif {[string match 6_* $stage] || [string match 5_2* $stage] || $stage eq "5_route"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) ${stage}_report.spef]
   write_spef $spef

@@ -1,0 +1,40 @@
+# Narrow revision
+
+# The narrow revision starts from the base's final netlist at each level,
+# never from synthesis. Its floorplan hook takes out the buffers and the
+# chains' stitching, then runs the base's own hook; the base's scripts and
+# settings serve unchanged from there on.
+ECO_DIR := $(PROJECT_DIR)/eco
+NARROW_FLOW_ARGS = POST_FLOORPLAN_TCL=$(ECO_DIR)/narrow_start.tcl NARROW_BASE_HOOK=$(FLOW_DIR)/scan_swap.tcl
+
+$(eval $(call stamp_rule,$(FLOW_STAMPS),eco-narrow,$(ECO_DIR)/narrow_start.tcl))
+
+# start netlists, written with the base's GDS
+NARROW_START_rce_pipe := $(call flow_results,rce_pipe,base)/6_final.v
+NARROW_START_pampas_rce := $(call flow_results,pampas_rce,base)/6_final.v
+
+$(NARROW_START_rce_pipe): $(call flow_results,rce_pipe,base)/6_final.gds
+	@test -f $@
+$(NARROW_START_pampas_rce): $(call flow_results,pampas_rce,base)/6_final.gds
+	@test -f $@
+
+# floorplan and placement, the partition's placed views for the top
+$(eval $(call flow_level,rce_pipe,narrow,$(NARROW_START_rce_pipe),$(PIPE_SDC),$(PIPE_FLOORPLAN_SCRIPTS),))
+$(eval $(call flow_abstract,narrow,3_place,$(call pipe_view_dir,narrow)))
+$(eval $(call flow_level,pampas_rce,narrow,$(NARROW_START_pampas_rce),$(TOP_SDC),$(TOP_FLOORPLAN_SCRIPTS),$(call pipe_views,narrow)))
+$(call flow_results,rce_pipe,narrow)/2_floorplan.odb $(call flow_results,pampas_rce,narrow)/2_floorplan.odb: $(call flow_stamp,eco-narrow)
+
+# clock tree to GDS, the partition first
+$(eval $(call flow_closing,rce_pipe,narrow,,))
+$(eval $(call flow_abstract,narrow,$(PIPE_VIEW_STAGE),$(call pipe_view_dir,narrow,$(PIPE_VIEW_STAGE))))
+$(eval $(call flow_closing,pampas_rce,narrow,$(call pipe_view_dir,narrow,$(PIPE_VIEW_STAGE)),$(call pipe_views,narrow,$(PIPE_VIEW_STAGE)),$(call flow_results,rce_pipe,narrow)/6_final.gds))
+
+.PHONY: narrow narrow-final narrow-views compare-pins
+narrow: place-rce_pipe-narrow $(call pipe_views,narrow) place-pampas_rce-narrow
+narrow-final: final-rce_pipe-narrow final-pampas_rce-narrow
+narrow-views: $(call pipe_views,narrow,$(PIPE_VIEW_STAGE))
+
+# West, east and south pins of the two top revisions, on the final layouts
+compare-pins: $(call flow_results,pampas_rce,base)/6_final.gds $(call flow_results,pampas_rce,narrow)/6_final.gds
+	python3 $(PROJECT_DIR)/scripts/compare_pins.py $(call flow_results,pampas_rce,base)/6_final.def \
+	  $(call flow_results,pampas_rce,narrow)/6_final.def
