@@ -160,9 +160,11 @@ scan-shift: $(call flow_results,rce_pipe,base)/$(SCAN_SHIFT_STAGE).odb $(call fl
 BUMP_PITCH_UM := 40
 BUMP_PAD_UM := 16
 
-bump-sources: $(call flow_results,pampas_rce,base)/6_final.gds
+bump-sources: $(call flow_results,pampas_rce,base)/6_final.gds $(call flow_results,pampas_rce,narrow)/6_final.gds
 	python3 scripts/bump_sources.py --def $(call flow_results,pampas_rce,base)/6_final.def \
 	  --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) --out signoff/pampas_rce.bumps.toml
+	python3 scripts/bump_sources.py --def $(call flow_results,pampas_rce,narrow)/6_final.def \
+	  --pitch $(BUMP_PITCH_UM) --pad $(BUMP_PAD_UM) --out signoff/pampas_rce.narrow.bumps.toml
 
 # Equivalence of the last netlist of the flow with the RTL, at each level. The
 # layout adds SLVT cells, so both threshold voltages' slow views are read.
@@ -175,6 +177,13 @@ equiv-rce_pipe-final: $(call flow_results,rce_pipe,base)/6_final.gds
 
 equiv-pampas_rce-final: $(call flow_results,pampas_rce,base)/6_final.gds
 	$(call prove,pampas_rce,$(RTL_FILES),$(FINAL_NETLIST_pampas_rce),$(EQUIV_DIR)/pampas_rce-final,rce_pipe,clk axi_clk,scan_out,$(SYNTH_DIR)/pampas_rce/stages)
+
+# the narrow revision's final netlists
+equiv-rce_pipe-narrow: $(call flow_results,rce_pipe,narrow)/6_final.gds
+	$(call prove,rce_pipe,$(RTL_FILES),$(call flow_results,rce_pipe,narrow)/6_final.v,$(EQUIV_DIR)/rce_pipe-narrow,,clk,scan_out,$(SYNTH_DIR)/rce_pipe/stages)
+
+equiv-pampas_rce-narrow: $(call flow_results,pampas_rce,narrow)/6_final.gds
+	$(call prove,pampas_rce,$(RTL_FILES),$(call flow_results,pampas_rce,narrow)/6_final.v,$(EQUIV_DIR)/pampas_rce-narrow,rce_pipe,clk axi_clk,scan_out,$(SYNTH_DIR)/pampas_rce/stages)
 
 
 # Own checks of the final layouts: flat timing across the hierarchy, at the
@@ -189,8 +198,24 @@ flat-timing-pampas_rce:
 
 flat-timing: flat-timing-rce_pipe flat-timing-pampas_rce
 
+flat-timing-rce_pipe-narrow:
+	PNR_EXE=$(PNR_EXE) scripts/flat_timing.sh --outline narrow --threads 4 --out $(FLAT_DIR)/rce_pipe-narrow rce_pipe
+
+flat-timing-pampas_rce-narrow:
+	PNR_EXE=$(PNR_EXE) scripts/flat_timing.sh --outline narrow --threads 4 --out $(FLAT_DIR)/pampas_rce-narrow pampas_rce
+
 slvt-share:
 	python3 scripts/slvt_share.py
+
+slvt-share-narrow:
+	python3 scripts/slvt_share.py --pipe $(call flow_results,rce_pipe,narrow)/6_final.v \
+	  --top $(call flow_results,pampas_rce,narrow)/6_final.v
+
+# scan shift of every chain in the narrow revision's final netlists
+scan-shift-narrow: $(call flow_results,rce_pipe,narrow)/6_final.gds $(call flow_results,pampas_rce,narrow)/6_final.gds
+	SCAN_SHIFT_FLOW_BUILD=$(BUILD_DIR) SCAN_SHIFT_STAGE=6_final SCAN_SHIFT_DIR=$(BUILD)/scan_shift_narrow \
+	  SCAN_SHIFT_PIPE_NETLIST=$(call flow_results,rce_pipe,narrow)/6_final.v \
+	  SCAN_SHIFT_TOP_NETLIST=$(call flow_results,pampas_rce,narrow)/6_final.v tools/scan_shift.sh
 
 # Early checks of constraints and taps on the placed base outline of each
 # level, as the flow writes it.
@@ -205,54 +230,79 @@ early-rce_pipe: $(PLACED_DEF_rce_pipe)
 early-pampas_rce: $(PLACED_DEF_pampas_rce) $(call pipe_views,base,$(PIPE_VIEW_STAGE))
 	signoff run signoff/pampas_rce.toml --early $< --out $(SIGNOFF_DIR)/ci-early-pampas_rce
 
-# Hand-off views of the base outline for chip integration, copied into
-# build/handoff: each level's GDS, final netlist, SPEF and constraints by
-# mode, and its LEF and Liberty at the slow, typical and fast corner
+# Hand-off views of both revisions for chip integration, copied into
+# build/handoff/REVISION/LEVEL: the routed database (ODB and DEF), GDS, LEF,
+# Liberty at the slow, typical and fast corner, final netlist, SPEF and the
+# constraints of each mode. The kit has one set of extraction rules, so the
+# one extraction of each layout is given under each corner's name.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
 
-handoff: $(call pipe_views,base,$(PIPE_VIEW_STAGE)) $(TOP_VIEWS) \
-  $(call flow_results,rce_pipe,base)/6_final.gds $(call flow_results,pampas_rce,base)/6_final.gds
+handoff: $(foreach outline,base narrow,$(call pipe_views,$(outline),$(PIPE_VIEW_STAGE)) $(call top_views,$(outline)) \
+  $(call flow_results,rce_pipe,$(outline))/6_final.gds $(call flow_results,pampas_rce,$(outline))/6_final.gds)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/rce_pipe $(HANDOFF_DIR)/pampas_rce
-	cp $(call pipe_views,base,$(PIPE_VIEW_STAGE)) $(HANDOFF_DIR)/rce_pipe/
-	cp $(TOP_VIEWS) $(HANDOFF_DIR)/pampas_rce/
-	for level in rce_pipe pampas_rce; do \
-	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
-	  cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v && \
-	  cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	for outline in base narrow; do \
+	  for level in rce_pipe pampas_rce; do \
+	    work=$(BUILD_DIR)/$$level; [ $$outline = narrow ] && work=$(BUILD_DIR)/narrow/$$level; \
+	    results=$$work/results/asap7/$$level/$$outline; \
+	    out=$(HANDOFF_DIR)/$$outline/$$level; \
+	    mkdir -p $$out && \
+	    cp $$work/abstract_6_final/$$level.lef $$work/abstract_6_final/$${level}_*.lib $$out/ && \
+	    cp $$results/6_final.odb $$out/$$level.odb && \
+	    cp $$results/6_final.def $$out/$$level.def && \
+	    cp $$results/6_final.gds $$out/$$level.gds && \
+	    cp $$results/6_final.v $$out/$$level.v && \
+	    for corner in $(HANDOFF_CORNERS); do cp $$results/5_route_signoff.spef $$out/$${level}_$$corner.spef || exit 1; done && \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/ || exit 1; \
+	  done; \
 	done
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@echo "handoff: views of both revisions in $(HANDOFF_DIR)"
 
-# Sign-off of every level from the sources: both levels to GDS, the
-# partition's run and then the top's, and the project's own scripts. Every
-# step runs, also after a failure; the last line counts them.
+# Both revisions are built, base first, and each level of each is signed off,
+# the partition ahead of its top. The two revisions' runs go side by side,
+# the narrow one a few minutes behind, so that their records are not written
+# at the same moment. A run counts only with the verdict SIGNOFF PASS.
 SIGNOFF_ARGS ?=
+PIPE_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 7
+SIGNOFF_STAGGER_S ?= 240
 OWN_CHECKS := scan-shift flat-timing slvt-share clocks-rce_pipe-base clocks-pampas_rce-base \
-  equiv-rce_pipe-final equiv-pampas_rce-final check-floorplan xcheck
+  equiv-rce_pipe-final equiv-pampas_rce-final scan-shift-narrow flat-timing-rce_pipe-narrow \
+  flat-timing-pampas_rce-narrow slvt-share-narrow clocks-rce_pipe-narrow clocks-pampas_rce-narrow \
+  equiv-rce_pipe-narrow equiv-pampas_rce-narrow compare-pins check-floorplan xcheck
 
-signoff: final-rce_pipe-base final-pampas_rce-base
-	@failed=0; \
-	signoff run signoff/rce_pipe.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rce_pipe || failed=$$((failed + 1)); \
-	signoff run signoff/pampas_rce.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/pampas_rce || failed=$$((failed + 1)); \
+signoff_revision = for config in $(1); do \
+    case $$config in rce_pipe*) jobs=$(PIPE_SIGNOFF_JOBS) ;; *) jobs=$(TOP_SIGNOFF_JOBS) ;; esac; \
+    signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$$config \
+      > $(SIGNOFF_DIR)/$$config.log 2>&1; \
+    echo "$$config: $$(tail -n 1 $(SIGNOFF_DIR)/$$config.log)"; \
+  done
+
+signoff: final-rce_pipe-base final-pampas_rce-base narrow-final
+	@mkdir -p $(SIGNOFF_DIR); \
+	( $(call signoff_revision,rce_pipe pampas_rce) ) > $(SIGNOFF_DIR)/base.verdicts & \
+	( sleep $(SIGNOFF_STAGGER_S); $(call signoff_revision,rce_pipe.narrow pampas_rce.narrow) ) > $(SIGNOFF_DIR)/narrow.verdicts & \
+	wait; \
+	cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts; \
+	failed=$$(cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts | grep -vc ': SIGNOFF PASS$$'); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \
 	done; \
-	echo "signoff: $$failed of $$((2 + $(words $(OWN_CHECKS)))) steps failed"; \
+	echo "signoff: $$failed of $$((4 + $(words $(OWN_CHECKS)))) steps failed"; \
 	test $$failed -eq 0
 
 # Continuous integration in two lanes side by side: the bench with its mutants
-# and coverage, and the flow from synthesis to the final layouts with the
-# checks on them. Every step runs, also after a failure, and its log goes to
+# and coverage, and the flow from synthesis to the final layouts of both
+# revisions, the narrow one as the base's ECO, with the checks on them. Every step runs, also after a failure, and its log goes to
 # build/ci. A step that cannot run fails.
 CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck
-CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place narrow \
-  early-rce_pipe early-pampas_rce check-floorplan final-rce_pipe-base equiv-rce_pipe-final \
+CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place \
+  early-rce_pipe early-pampas_rce final-rce_pipe-base equiv-rce_pipe-final \
   final-pampas_rce-base equiv-pampas_rce-final scan-shift clocks-rce_pipe-base@clock_report \
   clocks-pampas_rce-base@clock_report flat-timing-rce_pipe@flat_timing flat-timing-pampas_rce@flat_timing \
-  slvt-share
+  slvt-share narrow check-floorplan narrow-final compare-pins equiv-rce_pipe-narrow equiv-pampas_rce-narrow \
+  clocks-rce_pipe-narrow@clock_report clocks-pampas_rce-narrow@clock_report
 
 ci:
 	@rm -f $(CI_DIR)/*.result
@@ -272,5 +322,7 @@ ci:
 	echo "$$passed passed, $$opened open (listed in signoff/pending), $$failed failed"; \
 	test $$failed -eq 0
 
+.PHONY: equiv-rce_pipe-narrow equiv-pampas_rce-narrow flat-timing-rce_pipe-narrow flat-timing-pampas_rce-narrow \
+  slvt-share-narrow scan-shift-narrow
 .PHONY: FORCE handoff signoff bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci
