@@ -3,7 +3,12 @@ Pampas-RCE design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was read from the plan
-later. Each row gives the failing case as it stood in the plan, how severe it
+later. The base floorplan at about 3.5 to 1 was reviewed before it was built,
+by a reviewer who had not written it, who worked six cases through it (areas
+and ratios of both outlines, pin spans of both outlines, band and channel
+widths, the flow bank's wires in the S5 to S7 loop, the trunk's length and
+insertion, and the middle reset stage's region) and showed one fault (row
+17). Rows 18 to 21 come from the runs of the first full pass. Each row gives the failing case as it stood in the plan, how severe it
 was, what the design does about it, and the test or run that covers it. The
 rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
 
@@ -96,3 +101,28 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
      - medium
      - In ``shift`` ``scan_en`` has input delays and is timed to every scan flop and clock gate at 5 ns; only ``func`` holds it at 0.
      - Sign-off timing in ``shift``.
+   * - 17
+     - With the way pitch cut from 44.064 to 42.336 um and the 7.722 um gap after the last way column kept, the flow bank's columns stood 0.76 and 0.62 um from the M5 strap pairs, under the 0.9 um at which the router reached their 24 nm pins cleanly.
+     - low
+     - The gap is 8.154 um and the east margin 8.424 um, which keeps the partition 335.664 um wide and the columns 1.19 and 1.05 um from the pairs.
+     - Partition routing with no router violation, and sign-off DRC of the partition (see the runs).
+   * - 18
+     - The top's port registers sit about 650 ps after the ``clk`` pin, and every port budget takes the 5% derates on both clock paths with no common path, so each port path needs about 65 ps of hold padding at FF. The taller outline lengthens the trunk from 1,008 to 1,117 um and made it worse: 21,639 of the top's 49,152 cells were hold cells.
+     - medium
+     - The partition's tree takes SLVT buffers and M5 and M6, which cuts the partition's insertion from 272 to 230 ps at SS. A double-width trunk rule on M6 and M7 was tried and brought nothing, because the router had the trunk on M7 already and tapered every wide segment. The trunk's length is set by the south clock pin and the north partition, so the padding stays; it is listed among the weaknesses.
+     - Clock reports and cell counts of each run in the record of the base floorplan at about 3.5 to 1.
+   * - 19
+     - The flow's final report of the top read +30.0 ps of setup where sign-off read +14.3 ps. The reference pin of the port budgets was chosen once at the tree from placement estimates and kept in every later SDC (10.3 ps), and the router's extraction shapes long wires differently from sign-off's (5.5 ps), which the hold cell swap then spent as if it were slack.
+     - medium
+     - The final report and the hold cell swap read OpenROAD's extraction of the routed layout at both corners, as sign-off does, and read the constraints again on the routed tree.
+     - Flow final report against sign-off on the same layout at both levels (see the runs).
+   * - 20
+     - One placement put the middle reset stage in the south strip, and the rows' reset then missed setup by 95 ps.
+     - medium
+     - A placement region holds the stage in the west column, 10 um tall, half way up the top, in both outlines.
+     - Floorplan check on both placed tops (``make check-floorplan``, in CI).
+   * - 21
+     - Power and IR count each SRAM view's own power and add the specification's 4 mW for each 64 x 256 macro and 1.5 mW for each 128 x 64 macro on top, so the same macros are counted twice.
+     - low
+     - None. The power and IR figures are stated as estimates on the high side wherever they stand.
+     - Sign-off power and IR of both levels.

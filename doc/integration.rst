@@ -5,6 +5,37 @@ These notes are for the chip team that places ``pampas_rce``. The block's
 behaviour at its ports is in the Pampas-RCE interface document, and its
 architecture in the Pampas-RCE specification.
 
+Revisions
+---------
+
+The block comes in two revisions of the same logic. Use the base revision
+unless the block's north neighbour on your chip gains an SRAM bank. The
+narrow revision is for that case and gives up the north 4% of the base
+height at the same width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - top outline (um)
+     - height over width
+   * - base
+     - 362.16 x 1,271.712
+     - 3.51
+   * - narrow
+     - 362.16 x 1,220.832
+     - 3.37
+
+The west, east and south pins of the top keep exactly the same name, layer,
+shape and coordinates in both revisions, and neither revision has a pin on
+its north edge. Your wiring to the block is therefore the same for both.
+
+The narrow revision is made as an ECO from the final netlists of the base
+revision, with the RTL frozen. Only placement, buffering, sizing and scan
+order differ. Its partitions are placed again at 58% utilization in their
+shorter core, and the partitions' own pins can move. Take every view from
+one revision.
+
 Clocks
 ------
 
@@ -14,6 +45,40 @@ aligned at the ports. The skew between the two clock ports must stay within
 20 ps at every corner. The block's constraints add those 20 ps to the setup
 and hold uncertainty of every path between the two clocks, so a larger skew
 is not covered by sign-off. In scan shift both ports run at 5 ns.
+
+In the clock report of the base layout of this revision
+(``make clocks-pampas_rce-base``) the top's registers sit at these
+latencies after their clock port, with early and late arrival averaged and
+derates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - range (ps)
+     - mean (ps)
+   * - ``clk``
+     - SS
+     - 637.1 to 683.7
+     - 654.3
+   * - ``clk``
+     - FF
+     - 443.2 to 477.4
+     - 457.3
+   * - ``axi_clk``
+     - SS
+     - 631.1 to 642.6
+     - 637.5
+   * - ``axi_clk``
+     - FF
+     - 436.7 to 449.2
+     - 444.0
+
+The partitions' registers sit 644.4 ps (SS) and 454.2 ps (FF) after the
+``clk`` port on mean. The latencies of the narrow revision are in the clock
+report of its own top layout (``make clocks-pampas_rce-narrow``). The
+Liberty views of each revision carry its latencies in their arcs.
 
 Resets
 ------
@@ -31,6 +96,9 @@ Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output as
 loaded with 4 fF. The budgets are those of the requirements: ingress input
 delay 280 ps, egress output delay 315 ps, AXI4-Lite and ``irq`` 700 ps in and
 out, each counted from the mean clock arrival at the block's port registers.
+The flow's final timing report reads the constraints again on the routed
+tree, so that the budgets count from the routed arrival, and times the
+layout with sign-off's own extraction.
 
 Traffic
 -------
@@ -53,6 +121,10 @@ operation. In shift, ``scan_en``, ``scan_in`` and ``scan_out`` are timed with
 flop, because the kit's scan flops have only an inverted output, so a chain of
 odd length returns its input inverted.
 
+The narrow revision has the same 56 chains on the same ports, but each chain
+is ordered again by the narrow placement. Generate your patterns from the
+final netlist of the revision that you use.
+
 Power
 -----
 
@@ -62,9 +134,9 @@ the integration assumption that sign-off uses. Each rail has its bumps on a
 VDD grid by 20 um in both directions, and each bump's 16 um pad lands on the
 block's M9 straps of its own rail (1.6 um wide, a VDD and a VSS strap every
 21.6 um). Sign-off feeds each rail at three points on every strap of the rail
-under each pad, 280 bumps a rail. ``make bump-sources`` writes these points
-from the final layout into the top's sign-off configuration. A coarser bump
-array must be analysed again.
+under each pad, 279 bumps a rail on the base top and 270 on the narrow top. ``make bump-sources``
+writes these points from the final layouts of both revisions' tops into the
+sign-off configuration of each. A coarser bump array must be analysed again.
 
 The static drop limit of 3% per rail is shared as 1.0% inside each
 partition, which is fed over its M6 pins, and 2.0% at the top. Power is
@@ -75,18 +147,41 @@ draws the power of its own sign-off run.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the base outline into
-``build/handoff``, one folder a level, with a ``SHA256SUMS`` list: the GDS
-(the partitions' layouts merged into the top's), the final netlist, the
-extracted SPEF, the ``func`` and ``shift`` constraints, the LEF abstract and
-Liberty timing views at the slow, typical and fast corner. Each Liberty view
-is written in a session with only its own corner loaded, from the final
-constraints without their input driving cells, so that no view carries
-another corner's delays or the port driver's delay.
+``make handoff`` writes the views of both revisions and both levels into
+``build/handoff/base/<level>`` and ``build/handoff/narrow/<level>``, with a
+``SHA256SUMS`` list of every file.
 
-The port budgets count from the mean clock arrival at the block's own
-registers. In the routed top the ``clk`` registers sit 620.8 to 658.9 ps
-(mean 640.8 ps) after the ``clk`` pin at SS and 432.7 to 462.1 ps (mean
-445.4 ps) at FF, and the ``axi_clk`` registers 632.6 ps and 434.7 ps on
-mean (``make clocks-pampas_rce-base`` on the layout of the third sign-off
-run of the top). The Liberty views carry these latencies in their arcs.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ODB and DEF
+     - the routed database, in the router's own format and as DEF
+   * - GDS
+     - the layout, for the top with the partitions' layouts merged in
+   * - LEF
+     - the abstract
+   * - Liberty
+     - timing at the slow, typical and fast corner
+   * - Verilog
+     - the final netlist
+   * - SPEF
+     - the extracted parasitics, one file a corner under the corner's name
+   * - SDC
+     - the ``func`` and ``shift`` constraints
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the final constraints without their input driving cells, so that no
+view carries another corner's delays or the port driver's delay. ASAP7 has
+one extraction rule set, so one extraction serves every corner, and the
+same parasitics are given once for each corner.
+
+Estimates
+---------
+
+The SRAM macros have only a typical timing view, derated by 10%. Every
+timing path into or out of a macro rests on that view and is an estimate, in
+both revisions. Power and IR drop count the SRAM views' own power and, on
+top of it, the power per macro that sign-off adds from the specification
+(see Power), so they are estimates on the high side.

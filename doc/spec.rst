@@ -398,11 +398,11 @@ Sizes
      - 2,296
      - 7 x 328
    * - partition outline
-     - 376.3 x 131.2 um, narrow 376.3 x 126.4 um
-     - macro area plus synthesized cell area at 56% (narrow 58%), width from seven way columns of 44.1 um taking 82% of it
+     - 335.664 x 146.88 um, narrow 335.664 x 141.21 um
+     - width from the way columns, the flow bank and an east margin, height from the macros and synthesized cells at 56% (narrow the rows that fit in the narrow top, 58.2%), see Floorplan, clock and power
    * - top outline
-     - 402.8 x 1,146.4 um, narrow 402.8 x 1,100.5 um
-     - eight partitions, seven channels of 8 um (narrow 7 um), a 36 um south strip, 12 um and 10 um columns
+     - 362.16 x 1,271.712 um, narrow 362.16 x 1,220.832 um
+     - eight partitions, seven channels of 8.016 um (narrow 7.014 um), a 36 um south strip, 12.096 um and 10.08 um columns and 2.16 um margins, narrow at 0.96 of the base height
    * - latency
      - 10 cycles
      - T0, S1 to S8, T9
@@ -413,30 +413,87 @@ Sizes
 Floorplan, clock and power
 --------------------------
 
-The top is a rectangle 2.85 times as tall as it is wide. The requirements
-ask for about 3.5, but the synthesized logic is about half of the first
-estimate, and at the 56% starting utilization that the requirements also set
-the partitions come out wider and shorter than planned. The outline follows
-the utilization. Descriptors
-enter on the west edge and results leave on the east edge. Clocks, resets,
-scan and AXI4-Lite are on the south edge, and no pin is on the north edge.
-The eight partitions are stacked from pipe 0 at the south to pipe 7 at the
-north, with channels of 8 um between them (7 um in the narrow outline), a
-12 um retiming column on the west, a 10 um column on the east and a 36 um
-control strip at the south. West and east top pins are placed once, for both
-outlines: pipe N's pins lie in the span that its partition covers in both.
+The top is about 3.5 times as tall as it is wide, as the requirements ask.
+The target is a height over width within 5% of 3.5 (3.325 to 3.675), and the
+floorplan check holds the base top to 3.33 to 3.68. Descriptors enter on the
+west edge and results leave on the east edge. Clocks, resets, scan and
+AXI4-Lite are on the south edge, and no pin is on the north edge.
 
-Inside a partition the data flows west to east. The seven way columns fill the west
-82% of the width, each with macro A in the north row and macro B in the south
-row, pins facing west onto a compare channel of about 10 um. The macro rows
-are placed for the narrow core in both outlines, so the band between them has
-the same height in both, and the base outline has a strip of plain rows about
-5 um tall north of the A row. The band carries the capture registers, the hash,
-the row bus and the index registers from the west, and the way select at its
-east end. The east zone holds the flow bank (four columns of two macros, pins
-west), the update and rewrite logic, and the result registers at the east
-edge. Taps are placed by script in every row segment shorter than 14 um, so
-every cell lies within 30 um of a tap.
+The eight partitions are stacked from pipe 0 at the south to pipe 7 at the
+north inside a fixed frame: a 2.16 um margin, a 12.096 um retiming column on
+the west, a 10.08 um column on the east and a 36 um control strip at the
+south. The channels between partitions are at least 8 um (7 um in the narrow
+outline) and at most 10 um. The partition's area is set by its macros and
+3,574.4 um2 of synthesized cells at the starting utilization of 56% (58%
+narrow). At that area a top of 3.5 to 1 needs partitions about 336 um wide
+and 147 um tall, so the width is built up from the partition's columns and
+the height follows from the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the partition width
+     - um
+   * - seven way columns at a 42.336 um pitch
+     - 296.352
+   * - gap before the flow bank
+     - 8.154
+   * - two flow columns at a 14.256 um pitch, 8.36 um macros
+     - 22.616
+   * - east margin for the east pins' wires
+     - 8.424
+   * - sum
+     - 335.546
+   * - partition width, rounded up to the 0.432 um block grid
+     - 335.664
+
+The base partition is 146.88 um tall, the fewest 0.27 um rows that hold its
+cells and macros at 56%. Each partition origin is kept on the 0.048 um track
+grid of M4 and M5, which makes the channels 8.016 um and the top
+362.16 x 1,271.712 um (3.51 to 1). The partition takes 49,302 um2 of its
+50,300 um2 limit and the top 460,563 um2 of 471,000 um2. The narrow top keeps
+the width and gives up the north 4% of the base height, which leaves
+1,220.832 um (3.37 to 1). Its partitions take the rows that fit below that
+line with channels of at least 7 um. They are 141.21 um tall with 7.014 um
+channels and start at 58.2%, against 56.0% in the base.
+
+Two other way pitches were weighed. At the earlier pitch of 44.064 um the
+narrow core at 58% is 136.9 um tall, under the 137.82 um that the stack of
+four flow macros needs with its clearance. A 43.2 um pitch gives a top of
+3.40 to 1 and 12 ps less setup slack at global routing. The comparison is
+recorded in "Base floorplan at about 3.5 to 1", in the runs.
+
+Inside a partition the data flows west to east. Each way column holds a
+9.072 um compare channel and then the way's two rule macros, A in the north
+row and B in the south row, with pins facing west onto the channel. The way
+pitch is a whole number of eight sites, so every rule macro keeps the pin
+phase of the first. Row B is at 0 and row A at 92.88 um in both outlines.
+The rows are placed for the narrow core, so the band between them is
+46.08 um tall in both, and the base outline has a 7.2 um strip of plain rows
+north of the A row. The band carries the capture registers, the hash, the
+row bus and the index registers from the west, and the way select at its
+east end.
+
+The flow bank stands east of the ways in two columns of four macros, pins
+facing west. Bank b is in row b from the south, and the rows lie at 0,
+34.56, 69.12 and 103.68 um on the 2.16 um macro grid, a stack 137.28 um
+tall. The low half of each bank is in the west column and the high half in
+the east column, so the two halves of a bank share one height. The gap
+before the bank keeps each column's pins at least 0.9 um from the M5 strap
+pairs. The update and rewrite logic and the result registers take the east
+end of the band, beside the bank. Taps are placed by script in every row
+segment shorter than 14 um, so every cell lies within 30 um of a tap.
+
+West and east top pins are placed once, for both outlines. The ``ing`` and
+``egr`` pins of pipe N lie within the span that its partition covers in
+both. The narrowest span is that of pipe 7, 94.5 um, and it sets the pitch
+of the 433 ingress pins of a pipe, and of its egress pins, at 0.192 um.
+
+The middle reset stage (``u_reset_middle``), from which the partition rows
+take their reset, is held half way up the west column by a placement region
+10 um tall. The region spans 630.856 to 640.856 um in the base outline and
+605.416 to 615.416 um in the narrow one. Without it one placement moved the
+stage into the south strip, and the rows' reset missed setup by 95 ps.
 
 The core clock enters at the south and climbs a balanced trunk in the west
 column, with one tap per partition row in the channel below it. Each tap
@@ -444,6 +501,15 @@ drives its partition's clock pin, ahead by that partition's own insertion
 delay, and the row's retiming and spine registers through leaf trees. The
 south strip's ``clk`` registers hang on a tap of the trunk itself, and the
 ``axi_clk`` tree is built to the same arrival.
+
+The partition's tree is built of SLVT buffers and routed on M5 and M6, the
+partition's layers with the least resistance. In the clock report of the
+base layout of this revision (``make clocks-rce_pipe-base``) the partition's
+registers sit 218.3 to 245.7 ps after its clock pin at SS (mean 229.1 ps)
+and 144.1 to 169.7 ps at FF (mean 154.2 ps). At the top
+(``make clocks-pampas_rce-base``) the partition clock pins are reached
+423.2 ps after the ``clk`` pin on mean at SS, and the partitions' registers
+sit 9.9 ps ahead of the top's own registers on mean.
 
 Inside a partition the rule macros are clocked ahead of the registers. An
 offset of d takes d from the S3 paths into a macro and gives it to the S4
