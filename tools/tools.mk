@@ -12,6 +12,10 @@ TEAM_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
 PNR_EXE := $(LAYPNR)
 export OPENROAD_EXE := $(LAYPNR)
 
+# The narrow revision's floorplan hook sources this, so that no later repair
+# rebuilds logic
+NARROW_LOGIC_HOOK := $(CURDIR)/tools/keep_logic.tcl
+
 # synthesis settings
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
