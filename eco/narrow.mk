@@ -1,13 +1,18 @@
 # Narrow revision
 
 # The narrow revision starts from the base's final netlist at each level,
-# never from synthesis. Its floorplan hook takes out the buffers and the
-# chains' stitching, then runs the base's own hook; the base's scripts and
-# settings serve unchanged from there on.
+# never from synthesis. Its floorplan hook takes out the buffers, holds the
+# later repairs to sizing, buffering, cloning and swaps of like pins
+# (NARROW_LOGIC_HOOK), and runs the base's own hook; the base's scripts and
+# settings serve unchanged from there on. The chains keep the base's order,
+# so the stitching after global placement is left out: a new order changes
+# every scan flop's SI input, which the frozen logic check of sign-off
+# counts as a change of logic.
 ECO_DIR := $(PROJECT_DIR)/eco
-NARROW_FLOW_ARGS = POST_FLOORPLAN_TCL=$(ECO_DIR)/narrow_start.tcl NARROW_BASE_HOOK=$(FLOW_DIR)/scan_swap.tcl
+NARROW_FLOW_ARGS = POST_FLOORPLAN_TCL=$(ECO_DIR)/narrow_start.tcl NARROW_BASE_HOOK=$(FLOW_DIR)/scan_swap.tcl \
+  NARROW_LOGIC_HOOK=$(NARROW_LOGIC_HOOK) POST_GLOBAL_PLACE_TCL=
 
-$(eval $(call stamp_rule,$(FLOW_STAMPS),eco-narrow,$(ECO_DIR)/narrow_start.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),eco-narrow,$(ECO_DIR)/narrow_start.tcl $(NARROW_LOGIC_HOOK)))
 
 # start netlists, written with the base's GDS
 NARROW_START_rce_pipe := $(call flow_results,rce_pipe,base)/6_final.v
