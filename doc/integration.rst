@@ -31,10 +31,10 @@ shape and coordinates in both revisions, and neither revision has a pin on
 its north edge. Your wiring to the block is therefore the same for both.
 
 The narrow revision is made as an ECO from the final netlists of the base
-revision, with the RTL frozen. Only placement, buffering, sizing and scan
-order differ. Its partitions are placed again at 58% utilization in their
-shorter core, and the partitions' own pins can move. Take every view from
-one revision.
+revision, with the RTL frozen. Only placement, buffering and sizing differ,
+and the scan order is the base's. Its partitions are placed again at 58%
+utilization in their shorter core, and the partitions' own pins can move.
+Take every view from one revision.
 
 Clocks
 ------
@@ -121,9 +121,9 @@ operation. In shift, ``scan_en``, ``scan_in`` and ``scan_out`` are timed with
 flop, because the kit's scan flops have only an inverted output, so a chain of
 odd length returns its input inverted.
 
-The narrow revision has the same 56 chains on the same ports, but each chain
-is ordered again by the narrow placement. Generate your patterns from the
-final netlist of the revision that you use.
+The narrow revision has the same 56 chains on the same ports, with the same
+flops in the same order as the base revision, so one set of shift patterns
+serves both.
 
 Power
 -----
