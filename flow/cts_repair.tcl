@@ -33,12 +33,20 @@ set repair_args {}
 if {[env_var_exists_and_non_empty HOLD_BUFFER_PERCENT]} {
   lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
-# A level may free delay cells that the platform bans, for hold repair only:
-# the global route stage sets the bans again before its own repair.
+
+# A level may free delay cells that the platform bans, for hold repair only.
+# Setup and slew go first with the bans in place: with the delay cells free,
+# the repair also buffered long wires with them, and the top's scan_out nets
+# from the north partitions took 2.3 ns of HB1 chains and missed setup in
+# shift by 119 ps in flat timing.
 if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  repair_timing_helper -setup {*}$repair_args
   unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing_helper -hold {*}$repair_args
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+} else {
+  repair_timing_helper {*}$repair_args
 }
-repair_timing_helper {*}$repair_args
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
