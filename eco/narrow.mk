@@ -14,6 +14,14 @@ NARROW_FLOW_ARGS = POST_FLOORPLAN_TCL=$(ECO_DIR)/narrow_start.tcl NARROW_BASE_HO
 
 $(eval $(call stamp_rule,$(FLOW_STAMPS),eco-narrow,$(ECO_DIR)/narrow_start.tcl $(NARROW_LOGIC_HOOK)))
 
+# The narrow top's flow constraints: the base's, and the additions in eco/
+NARROW_TOP_SDC := $(FLOW_SDC_DIR)/pampas_rce.narrow.flow.sdc
+$(eval $(call stamp_rule,$(FLOW_STAMPS),flow-sdc-pampas_rce-narrow,$(TOP_SDC) $(ECO_DIR)/pampas_rce.narrow_flow.sdc))
+
+$(NARROW_TOP_SDC): $(call flow_stamp,flow-sdc-pampas_rce-narrow)
+	@mkdir -p $(@D)
+	cat $(TOP_SDC) $(ECO_DIR)/pampas_rce.narrow_flow.sdc > $@
+
 # start netlists, written with the base's GDS
 NARROW_START_rce_pipe := $(call flow_results,rce_pipe,base)/6_final.v
 NARROW_START_pampas_rce := $(call flow_results,pampas_rce,base)/6_final.v
@@ -26,8 +34,9 @@ $(NARROW_START_pampas_rce): $(call flow_results,pampas_rce,base)/6_final.gds
 # floorplan and placement, the partition's placed views for the top
 $(eval $(call flow_level,rce_pipe,narrow,$(NARROW_START_rce_pipe),$(PIPE_SDC),$(PIPE_FLOORPLAN_SCRIPTS),))
 $(eval $(call flow_abstract,narrow,3_place,$(call pipe_view_dir,narrow)))
-$(eval $(call flow_level,pampas_rce,narrow,$(NARROW_START_pampas_rce),$(TOP_SDC),$(TOP_FLOORPLAN_SCRIPTS),$(call pipe_views,narrow)))
+$(eval $(call flow_level,pampas_rce,narrow,$(NARROW_START_pampas_rce),$(NARROW_TOP_SDC),$(TOP_FLOORPLAN_SCRIPTS),$(call pipe_views,narrow)))
 $(call flow_results,rce_pipe,narrow)/2_floorplan.odb $(call flow_results,pampas_rce,narrow)/2_floorplan.odb: $(call flow_stamp,eco-narrow)
+$(call flow_results,pampas_rce,narrow)/1_synth.odb: $(NARROW_TOP_SDC) $(call flow_stamp,flow-sdc-pampas_rce-narrow)
 
 # clock tree to GDS, the partition first
 $(eval $(call flow_closing,rce_pipe,narrow,,))

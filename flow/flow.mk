@@ -37,7 +37,7 @@ flow_make = flock $(BUILD_DIR)/.layout.lock $(MAKE) --no-print-directory -f $(FL
   WORK_HOME=$(call flow_work,$(1),$(2)) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   PIPE_NETLIST=$(PIPE_NETLIST) PIPE_SDC=$(PIPE_SDC) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(if $(filter pampas_rce-narrow,$(1)-$(2)),$(NARROW_TOP_SDC),$(TOP_SDC)) \
   PIPE_ABSTRACT_DIR=$(if $(3),$(3),$(call flow_work,rce_pipe,$(2))/abstract) \
   PIPE_GDS=$(call flow_results,rce_pipe,$(2))/6_final.gds \
   SIGNOFF_SPEF=$(call flow_results,$(1),$(2))/5_route_signoff.spef \
