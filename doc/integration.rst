@@ -46,39 +46,39 @@ aligned at the ports. The skew between the two clock ports must stay within
 and hold uncertainty of every path between the two clocks, so a larger skew
 is not covered by sign-off. In scan shift both ports run at 5 ns.
 
-In the clock report of the base layout of this revision
-(``make clocks-pampas_rce-base``) the top's registers sit at these
-latencies after their clock port, with early and late arrival averaged and
-derates included:
+The clock reports of the routed tops (``make clocks-pampas_rce-base`` and
+``make clocks-pampas_rce-narrow``, on the layouts of the sign-off runs of
+commit ``480ca76``) give these latencies of the top's registers after their
+clock port, with early and late arrival averaged and derates included:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - corner
-     - range (ps)
-     - mean (ps)
-   * - ``clk``
-     - SS
-     - 637.1 to 683.7
-     - 654.3
-   * - ``clk``
-     - FF
-     - 443.2 to 477.4
-     - 457.3
-   * - ``axi_clk``
-     - SS
-     - 631.1 to 642.6
-     - 637.5
-   * - ``axi_clk``
-     - FF
-     - 436.7 to 449.2
-     - 444.0
+   * - revision
+     - clock
+     - SS, range (mean), ps
+     - FF, range (mean), ps
+   * - base
+     - ``clk``
+     - 644.5 to 692.2 (662.6)
+     - 448.0 to 484.8 (464.0)
+   * - base
+     - ``axi_clk``
+     - 636.3 to 650.4 (644.8)
+     - 440.6 to 455.6 (450.0)
+   * - narrow
+     - ``clk``
+     - 596.3 to 641.5 (619.5)
+     - 421.7 to 451.4 (436.2)
+   * - narrow
+     - ``axi_clk``
+     - 603.3 to 618.7 (612.8)
+     - 423.5 to 428.4 (426.6)
 
-The partitions' registers sit 644.4 ps (SS) and 454.2 ps (FF) after the
-``clk`` port on mean. The latencies of the narrow revision are in the clock
-report of its own top layout (``make clocks-pampas_rce-narrow``). The
-Liberty views of each revision carry its latencies in their arcs.
+The partitions' registers sit 652.6 ps (SS) and 460.9 ps (FF) after the
+``clk`` port on mean in the base revision, and 616.7 ps and 440.2 ps in the
+narrow one. The Liberty views of each revision carry its latencies in their
+arcs.
 
 Resets
 ------

@@ -508,8 +508,8 @@ base layout of this revision (``make clocks-rce_pipe-base``) the partition's
 registers sit 218.3 to 245.7 ps after its clock pin at SS (mean 229.1 ps)
 and 144.1 to 169.7 ps at FF (mean 154.2 ps). At the top
 (``make clocks-pampas_rce-base``) the partition clock pins are reached
-423.2 ps after the ``clk`` pin on mean at SS, and the partitions' registers
-sit 9.9 ps ahead of the top's own registers on mean.
+431.4 ps after the ``clk`` pin on mean at SS, and the partitions' registers
+sit 10.0 ps ahead of the top's own registers on mean.
 
 Inside a partition the rule macros are clocked ahead of the registers. An
 offset of d takes d from the S3 paths into a macro and gives it to the S4

@@ -224,6 +224,76 @@ them empty.
      - 0
      - 5,601
      - `Third sign-off run of the top <top_signoff_third.rst>`_
+   * - partition, 3.5 to 1 candidate B, way pitch 42.336 um
+     - ``rce_pipe``
+     - global route
+     - +37.4
+     - 0
+     - +10.0
+     - 69
+     -
+     - 4,882
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - partition, 3.5 to 1 candidate C, way pitch 43.2 um
+     - ``rce_pipe``
+     - global route
+     - +25.1
+     - 0
+     - +10.0
+     - 53
+     -
+     - 4,945
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - top on candidate B, LVT partition tree
+     - ``pampas_rce``
+     - GDS
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,858
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - top, SLVT partition tree and a wide trunk rule
+     - ``pampas_rce``
+     - GDS
+     - +30.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 5,100
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - partition, chosen floorplan, SLVT tree, final report in sign-off's view
+     - ``rce_pipe``
+     - GDS
+     - +41.3
+     - 0
+     - +6.2
+     - 43
+     - 0
+     - 4,874
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - top, final report in sign-off's view
+     - ``pampas_rce``
+     - GDS
+     - +30.0
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 5,874
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - top, hold repair on global routes
+     - ``pampas_rce``
+     - GDS
+     - +43.0
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 5,411
+     - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic

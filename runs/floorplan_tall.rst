@@ -96,6 +96,11 @@ included).
      - 422.0 / 301.2
      - 212.6
      - 13,613 / 41,231
+   * - SLVT partition tree, delay cells for hold alone (layout of the sign-off runs)
+     - 662.6 / 464.0
+     - 431.4 / 307.9
+     - 221.2
+     - 21,483 / 48,611
 
 Inside the partition the tree now takes SLVT buffers and its own wires on M5
 and M6: the partition's registers sit 230.2 ps after its clock pin at SS,
@@ -108,3 +113,26 @@ routed arrivals stayed where they were while the tree's estimate fell by
 worked from that lower estimate, and the partitions then stood 24.2 ps before
 the top's registers at SS, which the clock report fails. The trunk rule was
 dropped.
+
+A third attempt left the hold repair to the global route stage, whose clock
+wires are nearer the routed ones than the placement's estimate, so that the
+repair behind the tree would not pad against the estimate's 744 ps where the
+routed registers sit at 654 ps. It added 18,319 hold cells instead of 21,975,
+but after routing 42 endpoints missed hold at FF by up to 3.6 ps in sign-off's
+view, with no repair left to mend them. It was not taken.
+
+Delay cells in setup repair
+---------------------------
+
+Flat timing of the first routed top on this floorplan failed in shift: the
+``scan_out`` nets of the partitions' chains run from the north partitions to
+the south edge, and the repair behind the tree, which had the kit's delay
+cells freed for hold, buffered those long wires with chains of ``HB1xp67``
+cells, 2.3 ns of them on ``scan_out[38]``::
+
+  FAIL shift slow setup: WNS -118.9 ps, TNS -240.7 ps, 4 failing endpoints, worst at scan_out[38]
+
+In func the same path kept 1,033 ps of hold slack at FF, so none of that delay
+was wanted. The repair behind the tree now runs setup and slew first with the
+platform's bans in place, and frees the delay cells for its hold pass alone.
+
