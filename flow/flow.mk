@@ -242,21 +242,22 @@ $(PROJECT_DIR)/doc/images/%_placed.png: $(BUILD_DIR)/%/placed.def $(call flow_st
 	  RUN_LOG_NAME_STEM=3_image OPENROAD_EXE=$(IMAGE_EXE) PLACED_DEF=$< IMAGE_FILE=$@
 
 # Views of the finished top for chip integration, each corner in a session of
-# its own, from the routed top with the partition's finished views
-TOP_VIEW_DIR = $(call flow_work,pampas_rce,base)/abstract_6_final
-PIPE_FINAL_VIEWS = $(call pipe_view_dir,base,$(PIPE_VIEW_STAGE))
+# its own, from the routed top with the partition's finished views: $(1)
+# outline, $(2) view name, $(3) corner, $(4) the view written before it
+top_view_dir = $(call flow_work,pampas_rce,$(1))/abstract_6_final
+top_views = $(addprefix $(call top_view_dir,$(1))/,pampas_rce.lef pampas_rce_slow.lib pampas_rce_typical.lib pampas_rce_fast.lib)
 
 define top_view
-$(TOP_VIEW_DIR)/pampas_rce_$(1).lib: $(call flow_results,pampas_rce,base)/6_final.odb $(call flow_stamp,abstract) $(3)
-	@echo "flow: pampas_rce base: $(1) view from 6_final"
-	$(call flow_make,pampas_rce,base,$(PIPE_FINAL_VIEWS)) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=6_final_abstract_$(1) CORNER=$(2) CORNERS= ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_VIEW_DIR)
+$(call top_view_dir,$(1))/pampas_rce_$(2).lib: $(call flow_results,pampas_rce,$(1))/6_final.odb $(call flow_stamp,abstract) $(4)
+	@echo "flow: pampas_rce $(1): $(2) view from 6_final"
+	$(call flow_make,pampas_rce,$(1),$(call pipe_view_dir,$(1),$(PIPE_VIEW_STAGE))) run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=6_final_abstract_$(2) CORNER=$(3) CORNERS= ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(call top_view_dir,$(1))
 endef
-$(eval $(call top_view,slow,WC,))
-$(eval $(call top_view,typical,TC,| $(TOP_VIEW_DIR)/pampas_rce_slow.lib))
-$(eval $(call top_view,fast,BC,| $(TOP_VIEW_DIR)/pampas_rce_typical.lib))
-$(TOP_VIEW_DIR)/pampas_rce.lef: $(TOP_VIEW_DIR)/pampas_rce_slow.lib
+$(foreach outline,base narrow,$(eval $(call top_view,$(outline),slow,WC,)))
+$(foreach outline,base narrow,$(eval $(call top_view,$(outline),typical,TC,| $(call top_view_dir,$(outline))/pampas_rce_slow.lib)))
+$(foreach outline,base narrow,$(eval $(call top_view,$(outline),fast,BC,| $(call top_view_dir,$(outline))/pampas_rce_typical.lib)))
+$(call top_view_dir,base)/pampas_rce.lef: $(call top_view_dir,base)/pampas_rce_slow.lib
+$(call top_view_dir,narrow)/pampas_rce.lef: $(call top_view_dir,narrow)/pampas_rce_slow.lib
 
-TOP_VIEWS = $(addprefix $(TOP_VIEW_DIR)/,pampas_rce.lef pampas_rce_slow.lib pampas_rce_typical.lib pampas_rce_fast.lib)
-top-views: $(TOP_VIEWS)
+top-views: $(call top_views,base) $(call top_views,narrow)
 .PHONY: top-views
