@@ -294,6 +294,56 @@ them empty.
      - 0
      - 5,411
      - `Base floorplan at about 3.5 to 1 <floorplan_tall.rst>`_
+   * - partition, base, sign-off from a clean checkout
+     - ``rce_pipe``
+     - SIGNOFF PASS
+     - +42.5
+     - 0
+     - +6.3
+     - 43
+     - 0
+     - 4,874
+     - `Sign-off of both revisions from a clean checkout <signoff_revisions.rst>`_
+   * - partition, narrow, sign-off from a clean checkout
+     - ``rce_pipe``
+     - SIGNOFF PASS
+     - +54.2
+     - 0
+     - +1.3
+     - 60
+     - 0
+     - 4,969
+     - `Sign-off of both revisions from a clean checkout <signoff_revisions.rst>`_
+   * - top, base, sign-off from a clean checkout
+     - ``pampas_rce``
+     - sign-off stopped (20 checks pass, IR 7.79% fails)
+     - +31.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,029
+     - `Sign-off of both revisions from a clean checkout <signoff_revisions.rst>`_
+   * - top, narrow, sign-off from a clean checkout
+     - ``pampas_rce``
+     - sign-off stopped (19 checks pass, IR 7.14% fails)
+     - +23.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,336
+     - `Sign-off of both revisions from a clean checkout <signoff_revisions.rst>`_
+   * - top, base, M8 and M9 straps 2 um every 6.48 um (trial)
+     - ``pampas_rce``
+     - IR check alone: VDD 3.22%, VSS under 2%
+     - +30.2
+     - 0
+     - -8.1
+     - 0
+     - 0
+     -
+     - `Sign-off of both revisions from a clean checkout <signoff_revisions.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
