@@ -96,11 +96,47 @@ moved), and a flow-only hold uncertainty of 16 ps on that domain made it
 worse (-12.1 ps at four ``axi_clk`` inputs), so neither change was taken into
 the flow. Both tops' IR drop stays open in ``signoff/pending``.
 
+Own checks
+----------
+
+The project's own checks of ``make signoff`` did not run in it, because the
+run was stopped. Each was then run on its own in the same checkout, on the
+same layouts (commit ``5cf077c``, whose changes after ``480ca76`` are
+records, documents and top views only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - narrow
+   * - scan shift of every chain (``scan-shift``)
+     - pass
+     - pass
+   * - flat timing, partition
+     - pass
+     - pass
+   * - flat timing, top with the eight partitions flat
+     - 38 of 38 pass
+     - 37 of 38: shift setup at SS misses by 51.0 ps at 103 ``SE`` pins inside the partitions (``u_pipe1/g_way[0].u_way.payload[28]``)
+   * - SLVT share, clock reports of both levels
+     - pass
+     - pass
+   * - equivalence of both final netlists
+     - pass
+     - pass
+   * - pin comparison, floorplan check, four-state reset check
+     - pass
+     - pass
+
+The narrow top's ``scan_en`` reaches the partitions' scan flops later than
+the base's: its tree was built again in the ECO, and the flow bounds the
+top's part of it at 2 ns while the partition's part and the 2.5 ns input
+delay take the rest of the 5 ns shift period. It is a listed miss of the
+narrow revision.
+
 Not run
 -------
 
 The tops' DRC, clock, constraint, ``levels``, ``goals`` and ``record``
-checks did not end, the project's own checks of ``make signoff`` did not run
-because the run was stopped, and no ``--release`` run was made. Flat timing
-of the base top on this layout was run on its own and passed 38 of 38
-checks.
+checks did not end, and no ``--release`` run was made.
