@@ -139,4 +139,13 @@ Not run
 -------
 
 The tops' DRC, clock, constraint, ``levels``, ``goals`` and ``record``
-checks did not end, and no ``--release`` run was made.
+checks did not end, and no ``--release`` run of either top was made.
+
+Release runs
+------------
+
+``signoff run --release`` ran afterwards in the same checkout on both
+partitions (``-j 6`` each, side by side), with the same figures as above:
+``rce_pipe`` base SIGNOFF PASS (28 checks, record among them) and
+``rce_pipe`` narrow SIGNOFF PASS (29 checks). No release bar rejected a
+row.
