@@ -77,6 +77,7 @@ $(eval $(call stamp_rule,$(FLOW_STAMPS),final-rce_pipe,$(FLOW_DIR)/rce_pipe/conf
 $(eval $(call stamp_rule,$(FLOW_STAMPS),final-pampas_rce,$(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_hook.tcl $(FLOW_DIR)/eco_hold_swap.tcl \
   $(FLOW_DIR)/signoff_view.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),extract,$(FLOW_DIR)/stage_def.tcl $(FLOW_DIR)/extract_signoff.tcl))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),route-eco,$(FLOW_DIR)/eco_route_hold.tcl $(FLOW_DIR)/signoff_view.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),report-stage,$(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/signoff_view.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),abstract,$(FLOW_DIR)/write_abstract.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),image,$(FLOW_DIR)/image.tcl))
@@ -109,6 +110,26 @@ floorplan-$(1)-$(2): $(call flow_results,$(1),$(2))/2_floorplan.odb
 place-$(1)-$(2): $(call flow_work,$(1),$(2))/placed.def $(call flow_reports,$(1),$(2))/place_summary.txt
 endef
 
+# Extraction of the routed layout in sign-off's way, as one shell command: the
+# DEF, then OpenROAD's extraction of it. $(1) level, $(2) outline, $(3)
+# partition views
+flow_extract = $(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/stage_def.tcl RUN_LOG_NAME_STEM=5_route_def \
+	  DEF_STAGE=5_route EXTRACT_DEF=$(call flow_results,$(1),$(2))/5_route.def && \
+	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/extract_signoff.tcl RUN_LOG_NAME_STEM=5_route_extract \
+	  OPENROAD_EXE=$(EXTRACT_EXE) EXTRACT_DEF=$(call flow_results,$(1),$(2))/5_route.def
+
+# Hold repair on the routed database in sign-off's view (eco_route_hold.tcl),
+# for the levels in ROUTE_ECO_LEVELS. Where it changed something, its database
+# takes the place of the routed one, the routed one is kept as
+# 5_route_pre_eco.odb, and the layout is extracted again.
+ROUTE_ECO_LEVELS ?= pampas_rce
+flow_route_eco = $(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_hold.tcl RUN_LOG_NAME_STEM=5_route_eco && \
+	if [ -f $(call flow_results,$(1),$(2))/5_route_eco.odb ]; then \
+	  mv $(call flow_results,$(1),$(2))/5_route.odb $(call flow_results,$(1),$(2))/5_route_pre_eco.odb && \
+	  mv $(call flow_results,$(1),$(2))/5_route_eco.odb $(call flow_results,$(1),$(2))/5_route.odb && \
+	  $(call flow_extract,$(1),$(2),$(3)); \
+	fi
+
 # Stages from the clock tree to the GDS: $(1) level, $(2) outline, $(3) partition
 # views that these stages read instead of the placed ones, $(4) the files of those
 # views, $(5) the GDS of the partitions that the final layout merges. The GDS
@@ -127,12 +148,11 @@ $(call flow_results,$(1),$(2))/5_route.odb: $(call flow_results,$(1),$(2))/5_1_g
 	@echo "flow: $(1) $(2): detailed route"
 	$(call flow_make,$(1),$(2),$(3)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_results,$(1),$(2))/5_route_signoff.spef: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,extract)
+$(call flow_results,$(1),$(2))/5_route_signoff.spef: $(call flow_results,$(1),$(2))/5_route.odb $(call flow_stamp,extract) \
+  $(if $(filter $(1),$(ROUTE_ECO_LEVELS)),$(call flow_stamp,route-eco))
 	@echo "flow: $(1) $(2): extraction of the routed layout"
-	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/stage_def.tcl RUN_LOG_NAME_STEM=5_route_def \
-	  DEF_STAGE=5_route EXTRACT_DEF=$(call flow_results,$(1),$(2))/5_route.def
-	$(call flow_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(FLOW_DIR)/extract_signoff.tcl RUN_LOG_NAME_STEM=5_route_extract \
-	  OPENROAD_EXE=$(EXTRACT_EXE) EXTRACT_DEF=$(call flow_results,$(1),$(2))/5_route.def
+	$(call flow_extract,$(1),$(2),$(3))
+	$(if $(filter $(1),$(ROUTE_ECO_LEVELS)),$(call flow_route_eco,$(1),$(2),$(3)))
 
 $(call flow_results,$(1),$(2))/6_final.gds $(call flow_results,$(1),$(2))/6_final.odb &: $(call flow_results,$(1),$(2))/5_route.odb \
   $(call flow_results,$(1),$(2))/5_route_signoff.spef $(call flow_stamp,final-$(1)) $(5)

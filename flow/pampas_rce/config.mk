@@ -101,6 +101,13 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 PIPE_GDS ?= $(PROJECT_HOME)/build/rce_pipe/results/asap7/rce_pipe/$(OUTLINE)/6_final.gds
 export ADDITIONAL_GDS = $(PIPE_GDS)
 
+# Hold repair on the routed database in sign-off's view, ahead of the final
+# stage (eco_route_hold.tcl): every endpoint under this hold slack at either
+# corner. The tree's repair works on estimated clock wires, and once routed a
+# port register's arrival moved enough to leave ten output ports of one
+# partition row 1.7 to 3.4 ps short of hold at FF in the flow's final report.
+export ROUTE_ECO_HOLD_MARGIN_PS = 5
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_hook.tcl
 
