@@ -95,7 +95,7 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
      - The top's IR analysis had no load for the eight partitions, whose macros alone draw about 60 mW each, so the M7 to M9 grid would pass without the current that it carries.
      - medium
      - Each partition is loaded at the top with its own measured power, macros and cells, over its M6 supply pins.
-     - Top-level IR analysis of sign-off. Open: the earlier passing runs had loaded no partition, and with each partition at its own run's power (206.3 mW) the top drops 7.79% against 2% (``pampas_rce:ir`` in ``signoff/pending``).
+     - Top-level IR analysis of sign-off. The earlier passing runs had loaded no partition, and with each partition at its own run's power (206.3 mW) the top dropped 7.79% against 2%. Fixed at commit ``ed038e8``: M8 and M9 straps of 2 um every 6.48 um, and an M7 pair over the partitions' middle line, where sign-off draws each partition's current; sign-off's IR check (``--only ir``) then read 1.68% on the base top and 1.71% on the narrow top. The whole runs of both tops are still to be made.
    * - 16
      - ``scan_en`` was held by case analysis in both modes, so no mode timed it, and flops far from the pin could switch a shift cycle late.
      - medium

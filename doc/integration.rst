@@ -132,8 +132,8 @@ The block is fed from the chip's bump array, whose place is assumed here as
 the integration assumption that sign-off uses. Each rail has its bumps on a
 40 um square grid over the whole block, with the VSS grid offset from the
 VDD grid by 20 um in both directions, and each bump's 16 um pad lands on the
-block's M9 straps of its own rail (1.6 um wide, a VDD and a VSS strap every
-21.6 um). Sign-off feeds each rail at three points on every strap of the rail
+block's M9 straps of its own rail (2 um wide, a VDD and a VSS strap every
+6.48 um, over M8 straps alike). Sign-off feeds each rail at three points on every strap of the rail
 under each pad, 279 bumps a rail on the base top and 270 on the narrow top. ``make bump-sources``
 writes these points from the final layouts of both revisions' tops into the
 sign-off configuration of each. A coarser bump array must be analysed again.
@@ -142,7 +142,14 @@ The static drop limit of 3% per rail is shared as 1.0% inside each
 partition, which is fed over its M6 pins, and 2.0% at the top. Power is
 analysed on the testbench's workload, with 4 mW added for each 64 x 256
 macro and 1.5 mW for each 128 x 64 macro, and each partition at the top
-draws the power of its own sign-off run.
+draws the power of its own sign-off run. Sign-off's analysis draws a
+partition's current from the middle of each of its M6 supply straps, which
+run the partition's full width, so the top's M7 straps come in pairs every
+8.64 um with one pair straddling the partitions' middle line. On the
+layouts of commit ``ed038e8`` the top's IR check read 1.68% (VDD) and 1.45%
+(VSS) on the base top and 1.71% and 1.53% on the narrow top, each partition
+drawing 206.3 mW (the record of the top's grid and routed hold repair, in
+the runs).
 
 Hand-off views
 --------------

@@ -524,7 +524,8 @@ place in the tree.
 
 Partitions route signals on M1 to M6 and expose their supply on M6 straps
 over M5 straps and the M1 and M2 rails. The top routes signals up to M7 and
-carries power on M7 straps, with M8 and M9 as a mesh. The 3% static drop
+carries power on M7 straps, one pair over the partitions' middle line, with
+M8 and M9 as a mesh of the kit's widest straps, 2 um every 6.48 um. The 3% static drop
 allowed per rail is shared as 1.0% inside a partition and 2.0% at the top.
 
 Sign-off figures that rest on the SRAM macros are estimates, because the

@@ -344,6 +344,36 @@ them empty.
      - 0
      -
      - `Sign-off of both revisions from a clean checkout <signoff_revisions.rst>`_
+   * - top, base, M7 pair over the partitions' middle, M8 and M9 2 um every 6.48 um, routed hold repair (``ed038e8``)
+     - ``pampas_rce``
+     - final; sign-off IR 1.68% / 1.45%, slack +27.8 / +10.2, DRC 0 on 948 windows
+     - +28.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,700
+     - `The top's supply grid and the routed hold repair <top_grid_hold.rst>`_
+   * - top, narrow, the same grid and repair (``ed038e8``)
+     - ``pampas_rce``
+     - final; sign-off IR 1.71% / 1.53%, slack +23.3 / +10.3
+     - +22.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,723
+     - `The top's supply grid and the routed hold repair <top_grid_hold.rst>`_
+   * - top, narrow, 600 ps bound from ``scan_en`` to the partitions' pins (not kept)
+     - ``pampas_rce``
+     - final
+     - -728.4
+     - -4,179.6
+     - +9.6
+     - 0
+     - 0
+     - 5,601
+     - `The top's supply grid and the routed hold repair <top_grid_hold.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
