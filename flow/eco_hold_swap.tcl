@@ -38,11 +38,46 @@ proc eco_swap::worst {path_delay corner} {
   return [get_property [lindex $ends 0] slack]
 }
 
+# Logic cells and SLVT cells of the block, as the SLVT share counts them:
+# every cell with a signal pin, macros and hardened blocks left out
+proc eco_swap::slvt_count {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+        break
+      }
+    }
+    if {!$signal} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+
 # target: setup slack (ps, slow corner) below which a path is worked on;
 # margin: hold slack (ps, fast corner) that every path through a swapped cell
-# keeps; pattern: names of the cells that hold repair added; report: file
-proc eco_swap::run {target margin pattern report} {
+# keeps; pattern: names of the cells that hold repair added; report: file;
+# share_max: the largest SLVT share of the block's cells that the swaps may
+# reach (1 for no bound). Paths are taken worst first, so a bound leaves the
+# paths nearest the target as they are.
+proc eco_swap::run {target margin pattern report {share_max 1.0}} {
   set block [ord::get_db_block]
+  lassign [slvt_count $block] cells slvt
+  set slvt_before $slvt
+  set slvt_max [expr {int(floor($share_max * $cells))}]
+  set capped 0
   set setup_before [worst max slow]
   set hold_before [worst min fast]
   set tried {}
@@ -70,6 +105,10 @@ proc eco_swap::run {target margin pattern report} {
         if {$faster eq ""} {
           continue
         }
+        if {$slvt >= $slvt_max} {
+          incr capped
+          continue
+        }
         set output ""
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal]} {
@@ -83,6 +122,7 @@ proc eco_swap::run {target margin pattern report} {
           incr refused
         } else {
           incr kept
+          incr slvt
           set changed 1
         }
       }
@@ -99,6 +139,8 @@ proc eco_swap::run {target margin pattern report} {
   puts $out "ECO: SLVT flavours of hold cells on paths below $target ps of setup slack at SS, keeping $margin ps of hold at FF"
   puts $out [format "cells swapped   %d" $kept]
   puts $out [format "cells put back  %d (hold would fall below the margin)" $refused]
+  puts $out [format "cells left      %d (SLVT share bound %.1f%%: %d of %d cells SLVT before, %d after)" \
+    $capped [expr {100.0 * $share_max}] $slvt_before $cells $slvt]
   puts $out [format "paths examined  %d, below the target after: %d" $paths $left]
   puts $out [format "setup WNS slow  %.1f -> %.1f ps" $setup_before $setup_after]
   puts $out [format "hold WNS fast   %.1f -> %.1f ps" $hold_before $hold_after]

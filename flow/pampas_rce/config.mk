@@ -116,3 +116,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_hook.tcl
 # through the cell keeps 10 ps of hold at FF (eco_hold_swap.tcl)
 export ECO_SETUP_TARGET_PS = 30
 export ECO_HOLD_MARGIN_PS = 10
+# The swaps stop at 34.5% SLVT, under the SLVT share limit of 35% with room
+# for the count's rounding: with the routed hold repair's cells, unbounded
+# swaps took the base top to 35.58% (16,196 of 45,517 cells).
+export ECO_SLVT_SHARE_MAX = 0.345
