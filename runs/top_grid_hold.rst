@@ -110,5 +110,33 @@ Flat timing (``make flat-timing-pampas_rce``, ``flat-timing-pampas_rce-narrow``)
   -728.4 ps of setup at 9 endpoints, so the change was taken back and the
   narrow top built again from the committed files.
 
+Other checks of sign-off, each group run on its own
+---------------------------------------------------
+
+On the same layouts (``signoff run ... -j 4 --only
+clocks,sdc,levels,goals,electrical,constrained,exceptions,grid,routing,macros,placement``,
+with ``lvs`` for the base top and ``frozen`` for the narrow one), each
+partition's passing run of the clean checkout (the same GDS) in place:
+
+- base top: placement, grid, electrical, macros, lvs, routing, exceptions,
+  clocks (16 items), constrained, sdc and levels pass (11 groups, 3,206 s);
+- narrow top: the same groups without lvs, with frozen, pass (11 groups,
+  2,950 s);
+- ``goals`` ends in error on both, only because a run limited by ``--only``
+  measures no bench figures (``bench_pipe_gdesc_per_s``,
+  ``bench_latency_cycles``); the layout goals among them pass.
+
+SLVT share
+----------
+
+The clean-checkout CI run of commit ``5603500`` failed one step: the base
+top's SLVT share was 35.58% (16,196 of 45,517 cells) against 35%, because
+the hold cell swap of the final stage, which turns hold cells on paths under
+30 ps of setup slack into SLVT, now also met the routed hold repair's cells.
+The swap is now bounded (``ECO_SLVT_SHARE_MAX`` = 0.345): it takes paths
+worst first and stops at 15,703 SLVT cells of 45,517 (34.50%), leaving 493
+candidates. The base top's final report then reads setup +26.1 ps and hold
++10.3 ps (was +28.0 ps). Sign-off's slack was not run again on that layout.
+
 Not run in this session: whole sign-off runs of either top (about 2.2 hours
 each), so neither top is signed off yet, and no run was recorded.
