@@ -7,3 +7,19 @@
 # lines serve the layout only.
 set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 48 -from [get_clocks axi_clk] -to [get_clocks clk]
+
+# The ECO builds the narrow partition's scan_en tree again, and it came out
+# about 1.35 ns long, so that the top's part of scan_en (1.06 ns under the
+# 2 ns bound of the base) left shift setup 73 ps short at the partitions' scan
+# flops in flat timing. Bound the top's part to 1.55 ns from the mean clock
+# arrival that its input delay starts at (about 0.68 ns), so that it gets
+# about 0.85 ns. The partitions' views hold scan_en constant for setup, so
+# the pins are named as path ends here. This line serves the layout only:
+# sign-off and flat timing judge scan_en in shift.
+set_max_delay 1550 -from [get_ports scan_en] -to [get_pins u_pipe*/scan_en]
+
+# Flat timing takes the mean clock arrival over the partitions' registers as
+# well, about 70 ps ahead of the egress registers' clock, and read 2.2 ps of
+# setup short at egr6_result. Keep 15 ps more on the egress ports in the
+# layout. This line serves the layout only.
+set_output_delay {*}[at_mean_arrival clk] -max 330 [get_ports egr*]
