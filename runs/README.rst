@@ -374,6 +374,16 @@ them empty.
      - 0
      - 5,601
      - `The top's supply grid and the routed hold repair <top_grid_hold.rst>`_
+   * - top, narrow, ``scan_en`` bound at 1.55 ns to the partitions' pins, 15 ps more on the egress ports (``cbd2154``)
+     - ``pampas_rce``
+     - final; sign-off slack +11.2 / +10.2, flat timing 38 of 38
+     - +10.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,645
+     - `The narrow top's scan enable bound <narrow_scan_en.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
