@@ -96,6 +96,11 @@ found 28 endpoints below its 5 ps margin, and had them above the margin
 after its eighth pass (hold WNS +9.6 ps, 291 buffers), but went on for
 sixteen more passes, to 2,441 buffers and 2,464 resized cells, while the
 worst hold slack moved only to +10.2 ps. The excess is thus in the repair's
-passes after the margin was met, not in the failing endpoints. It stays a
-listed weakness; bounding the passes would change the base layout that the
-release run signs off, so it was not tried in this session.
+passes after the margin was met, not in the failing endpoints: by default
+the repair keeps hold slack in hand at endpoints that already meet the
+margin. On a copy of the same routed database and extraction, the repair
+restricted to the endpoints that miss the margin took 3 buffers and 14
+resized cells for the same 28 endpoints, hold -8.7 to +5.2 ps in the ECO's
+estimate (not routed; the option and the test are in the tools' notes). The
+flow does not use it yet, since it would change the layouts of the sign-off
+runs of this commit; it stays a listed weakness with its cure known.
