@@ -384,6 +384,16 @@ them empty.
      - 0
      - 5,645
      - `The narrow top's scan enable bound <narrow_scan_en.rst>`_
+   * - partitions and tops of both revisions, sign-off on a clean checkout of ``cbd2154``
+     - both
+     - sign-off: partitions SIGNOFF PASS; tops in the record
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Sign-off of both revisions on a clean checkout of commit cbd2154 <signoff_clean_cbd2154.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic

@@ -15,6 +15,23 @@ pampas_rce,setup_slack_ns,0.014299
 pampas_rce,synth_cells,15485
 pampas_rce,timed_endpoints,42557
 pampas_rce,wire_length_um,485450
+pampas_rce_narrow,aspect_ratio,3.37097
+pampas_rce_narrow,bench_latency_cycles,10
+pampas_rce_narrow,bench_pipe_gdesc_per_s,1.1905
+pampas_rce_narrow,bench_traffic_end_ns,4355
+pampas_rce_narrow,bench_traffic_start_ns,2248
+pampas_rce_narrow,cell_area_um2,5645.43
+pampas_rce_narrow,core_area_um2,435215
+pampas_rce_narrow,die_area_um2,442137
+pampas_rce_narrow,excepted_endpoints,110
+pampas_rce_narrow,exceptions,3
+pampas_rce_narrow,hold_slack_ns,0.010216
+pampas_rce_narrow,period_ns,0.7
+pampas_rce_narrow,power_mw,1679.52
+pampas_rce_narrow,setup_slack_ns,0.011161
+pampas_rce_narrow,synth_cells,15485
+pampas_rce_narrow,timed_endpoints,42557
+pampas_rce_narrow,wire_length_um,502987
 rce_pipe,bench_latency_cycles,10
 rce_pipe,bench_pipe_gdesc_per_s,1.1905
 rce_pipe,bench_traffic_end_ns,4355
