@@ -260,9 +260,11 @@ handoff: $(foreach outline,base narrow,$(call pipe_views,$(outline),$(PIPE_VIEW_
 	@echo "handoff: views of both revisions in $(HANDOFF_DIR)"
 
 # Both revisions are built, base first, and each level of each is signed off,
-# the partition ahead of its top. The two revisions' runs go side by side,
+# the partition ahead of its top. The two partitions' runs go side by side,
 # the narrow one a few minutes behind, so that their records are not written
-# at the same moment. A run counts only with the verdict SIGNOFF PASS.
+# at the same moment; the tops' runs go one after the other, since two of
+# them side by side outgrew the machine's 48 GB and one was killed. A run
+# counts only with the verdict SIGNOFF PASS.
 SIGNOFF_ARGS ?=
 PIPE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 7
@@ -281,9 +283,11 @@ signoff_revision = for config in $(1); do \
 
 signoff: final-rce_pipe-base final-pampas_rce-base narrow-final
 	@mkdir -p $(SIGNOFF_DIR); \
-	( $(call signoff_revision,rce_pipe pampas_rce) ) > $(SIGNOFF_DIR)/base.verdicts & \
-	( sleep $(SIGNOFF_STAGGER_S); $(call signoff_revision,rce_pipe.narrow pampas_rce.narrow) ) > $(SIGNOFF_DIR)/narrow.verdicts & \
+	( $(call signoff_revision,rce_pipe) ) > $(SIGNOFF_DIR)/base.verdicts & \
+	( sleep $(SIGNOFF_STAGGER_S); $(call signoff_revision,rce_pipe.narrow) ) > $(SIGNOFF_DIR)/narrow.verdicts & \
 	wait; \
+	( $(call signoff_revision,pampas_rce) ) >> $(SIGNOFF_DIR)/base.verdicts; \
+	( $(call signoff_revision,pampas_rce.narrow) ) >> $(SIGNOFF_DIR)/narrow.verdicts; \
 	cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts; \
 	failed=$$(cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts | grep -vc ': SIGNOFF PASS$$'); \
 	for check in $(OWN_CHECKS); do \
