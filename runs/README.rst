@@ -386,7 +386,7 @@ them empty.
      - `The narrow top's scan enable bound <narrow_scan_en.rst>`_
    * - partitions and tops of both revisions, sign-off on a clean checkout of ``cbd2154``
      - both
-     - sign-off: partitions SIGNOFF PASS; tops in the record
+     - sign-off: both partitions and the narrow top SIGNOFF PASS; base top's run not ended
      -
      -
      -

@@ -63,15 +63,24 @@ Verdicts
      - +54.2 / +1.3
      - 47,399 um2, 4,969 um2 of cells, 206.6 mW
    * - ``pampas_rce`` base
-     - not ended when this record was written: 25 checks passed (slack 36 of 36 items, ir, lvs, clocks, sdc, levels' inputs among them), DRC running
+     - not ended: the third run had passed 25 checks (slack 36 of 36 items, ir, lvs, routing, clocks, sdc, constrained, exceptions, power, equiv, rtl among them) and was in DRC when the session ended
      - slack passes; figures with the verdict
      - ir passes (2 of 2 items)
    * - ``pampas_rce`` narrow
-     - not ended when this record was written: 25 checks passed (slack, ir, lvs, frozen, clocks, sdc among them), DRC running
-     - +11.2 / +10.2 (``--only slack`` on the same layout)
-     - ir passes (2 of 2 items)
+     - SIGNOFF PASS (29 checks, frozen and levels included; lock, antenna, rebuilt, faults and record not applicable; DRC 11,449 s into the run)
+     - +11.2 / +10.2
+     - IR 1.71% VDD / 1.53% VSS (limit 2%); DRC 0 markers of 258 rules on the sampled windows; LVS 0 shorts, 0 of 52,184 nets open; 442,137 um2, aspect 3.371, 5,645.4 um2 of cells, 1,679.5 mW
 
-The tops' verdicts are added to this record when their runs end.
+The narrow top's run is whole and gives SIGNOFF PASS; its last lines::
+
+  PASS  drc          3 of 3 items passed, 11449 s
+  SIGNOFF PASS pampas_rce_narrow: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The base top has no whole run on these layouts: its three runs were killed
+by the out-of-memory killer (after 909 s, beside the test), stopped by the
+full disk, and killed again after 1,642 s with only the two tops' runs side
+by side on the machine; the third was still in DRC when the session ended.
+``make signoff`` now runs the tops one after the other.
 
 Own checks
 ----------
