@@ -63,7 +63,7 @@ Verdicts
      - +54.2 / +1.3
      - 47,399 um2, 4,969 um2 of cells, 206.6 mW
    * - ``pampas_rce`` base
-     - not ended: the third run had passed 25 checks (slack 36 of 36 items, ir, lvs, routing, clocks, sdc, constrained, exceptions, power, equiv, rtl among them) and was in DRC when the session ended
+     - not ended: the fourth run had passed 25 checks (slack 36 of 36 items, ir, lvs, routing, clocks, sdc, constrained, exceptions, power, equiv, rtl among them) and was in DRC when the session ended
      - slack passes; figures with the verdict
      - ir passes (2 of 2 items)
    * - ``pampas_rce`` narrow
@@ -76,10 +76,12 @@ The narrow top's run is whole and gives SIGNOFF PASS; its last lines::
   PASS  drc          3 of 3 items passed, 11449 s
   SIGNOFF PASS pampas_rce_narrow: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-The base top has no whole run on these layouts: its three runs were killed
-by the out-of-memory killer (after 909 s, beside the test), stopped by the
-full disk, and killed again after 1,642 s with only the two tops' runs side
-by side on the machine; the third was still in DRC when the session ended.
+The base top has no whole run on these layouts. Its first run was killed by
+the out-of-memory killer after 909 s (beside the test), the second stopped
+on the full disk, the third was killed again by the out-of-memory killer
+after 1,642 s with only the two tops' runs side by side on the machine, and
+the fourth had passed 25 checks and was still in DRC when the session
+ended.
 ``make signoff`` now runs the tops one after the other.
 
 Own checks
