@@ -55,7 +55,10 @@
       "+test=errors",
       "+test=clears",
       "+test=resets",
-      "+test=reset_stages"
+      "+test=reset_stages",
+      "+test=rule_rows",
+      "+test=clear_writes",
+      "+test=age_unit"
     ],
     "timescale": "1ns/1ps"
   },

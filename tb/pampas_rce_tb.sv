@@ -2823,6 +2823,185 @@ module pampas_rce_tb;
       end
     endtask
 
+    // ---------------------------------------------------------------- rule rows
+
+    // a random key whose index in the way is the given row
+    function automatic logic [KEY_W-1:0] row_key(int way, int row);
+      logic [KEY_W-1:0] key;
+      for (int tries = 0; tries < 10000; tries++) begin
+        key = random_key();
+        if (fast_index(key, way) == 6'(row)) return key;
+      end
+      fail($sformatf("bench: no key for row %0d of way %0d", row, way));
+      return key;
+    endfunction
+
+    task automatic test_rule_rows();
+      logic [KEY_W-1:0] keys [$];
+      logic [KEY_W-1:0] faulty;
+      logic [KEY_W-1:0] beside;
+      start_resets();
+
+      // Row 0 and each row 2^b hold a rule of their own, so an index bit stuck
+      // at either value puts two of the rules in one row and loses the first.
+      $display("rules in rows 0, 1, 2, 4, 8, 16 and 32 of every way");
+      for (int way = 0; way < WAYS; way++) begin
+        for (int b = -1; b < 6; b++) begin
+          logic [KEY_W-1:0] key;
+          key = row_key(way, b < 0 ? 0 : 1 << b);
+          write_rule(8'hFF, make_rule(key, way, 2'b00, 0, 0));
+          keys.push_back(key);
+        end
+      end
+      lookup_sweep(8'hFF, keys);
+
+      // The lookup hits in way 4 and reads a faulted row in way 2. The punt
+      // must carry none of the hit's way, flow, path or drop.
+      $display("a faulted row in way 2 beside a hit in way 4");
+      faulty = free_key(2, 8'hFF);
+      set_control(3'b010);
+      write_rule(8'hFF, make_rule(faulty, 2, 2'b00, 0, 0));
+      set_control(3'b000);
+      beside = same_row_key(faulty, 2);
+      while (model.pipe[0].rule_row[4][fast_index(beside, 4)][E_VALID]) beside = same_row_key(faulty, 2);
+      write_rule(8'hFF, make_rule(beside, 4, 2'b01, 1, 77));
+      keys = {beside, faulty};
+      lookup_sweep(8'hFF, keys);
+      check_errors();
+    endtask
+
+    // ---------------------------------------------------------------- clears and flow writes
+
+    localparam int CLEAR_OFFSET_LOW = -12;
+    localparam int CLEAR_OFFSET_HIGH = 4;
+
+    // One trial on pipe p: a flow write of the pin fields takes its slot, and
+    // axi_rst_n falls offset cycles later (earlier, for a negative offset). The
+    // entry is read back past the model and must hold the old word or the new
+    // one. The model then takes what was read.
+    task automatic clear_write_trial(input int p, input int flow, input int offset, input logic [23:0] path,
+                                     inout logic [31:0] word, output bit written);
+      logic [FLOW_DATA_W-1:0] fields;
+      logic [31:0] new_word;
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [2:0] result;
+      int arrival;
+      int reset_at;
+      int aligned;
+
+      fields = flow_fields(1, 0, path, 0, 0, 0, 0, 0);
+      new_word = fields[31:0];
+      stage_flow(fields);
+      script_clear(p);
+      exact_command(OP_FLOW_WRITE, p, 0, flow, 0, 6'b000001, arrival);
+
+      // axi_rst_n changes only ahead of a rising axi_clk edge
+      aligned = (axi_clk === 1'b0) ? cycle % 2 : (cycle + 1) % 2;
+      reset_at = arrival + 2 + (offset > 0 ? offset : 0);
+      if (reset_at % 2 != aligned) reset_at++;
+      at(p, reset_at - offset, 0);
+      wait_until(reset_at);
+      if (axi_clk !== 1'b0) fail("bench: axi_rst_n trial not aligned");
+      axi_reset_begin();
+      repeat (32) axi_phase();
+      axi_reset_end();
+      script_clear(p);
+      fill_until[p] = 0;
+
+      command(OP_FLOW_READ, p, 0, flow);
+      wait_command(result);
+      raw_read(A_RDATA, data, response);
+      check_total++;
+      written = data === new_word;
+      if (response !== RESP_OKAY || (data !== new_word && data !== word)) begin
+        fail($sformatf("pipe %0d flow %0d after axi_rst_n at offset %0d: word %h, expected %h (dropped) or %h (written)",
+          p, flow, offset, data, word, new_word));
+        return;
+      end
+      model.pipe[p].flow_entry[flow][31:0] = data;
+      word = data;
+    endtask
+
+    task automatic test_clear_writes();
+      int flow;
+      logic [31:0] word [PIPES];
+      start_resets();
+      all_modes(MODE_SCRIPT);
+      flow = 9'h0B5;
+      for (int p = 0; p < PIPES; p++) begin
+        logic [FLOW_DATA_W-1:0] fields;
+        fields = flow_fields(1, 0, 24'hC0C000 + p, 0, 3, 4, 5, 6);
+        write_flow(p, flow, 6'b111111, fields);
+        word[p] = fields[31:0];
+      end
+
+      // axi_rst_n drops an operation that is still pending. One that already has
+      // its slot finishes with the fields staged for it, even where the clear of
+      // the staged entry reaches the pipe while the write is in flight.
+      $display("axi_rst_n at offsets %0d to %0d from a flow write's slot", CLEAR_OFFSET_LOW, CLEAR_OFFSET_HIGH);
+      for (int p = 0; p < PIPES; p++) begin
+        int first_written;
+        first_written = NEVER;
+        for (int offset = CLEAR_OFFSET_LOW; offset <= CLEAR_OFFSET_HIGH; offset++) begin
+          bit written;
+          clear_write_trial(p, flow, offset, {8'(p), 8'(offset - CLEAR_OFFSET_LOW), 8'h5A}, word[p], written);
+          if (written && first_written == NEVER) first_written = offset;
+          if (!written && first_written != NEVER)
+            fail($sformatf("pipe %0d: write dropped at offset %0d, done at offset %0d", p, offset, first_written));
+        end
+        if (first_written == NEVER || first_written == CLEAR_OFFSET_LOW)
+          fail($sformatf("pipe %0d: no edge between dropped and finished writes", p));
+        else
+          $display("  pipe %0d: writes with axi_rst_n from offset %0d on finish", p, first_written);
+      end
+      check_errors();
+    endtask
+
+    // ---------------------------------------------------------------- aging unit
+
+    // AGE_INTERVAL at one unit for the given clk cycles, from one write handshake to the next
+    task automatic interval_window(int cycles);
+      int start;
+      int delay;
+      int first;
+      axi_align();
+      start = cycle;
+      reg_write(A_AGE_INTERVAL, 32'h1);
+      delay = last_handshake - start;
+      first = last_handshake;
+      wait_until(first + cycles - delay);
+      if (axi_clk !== 1'b0) fail("bench: interval window not aligned");
+      reg_write(A_AGE_INTERVAL, 32'h0);
+      if (last_handshake != first + cycles)
+        fail($sformatf("bench: AGE_INTERVAL held %0d cycles, planned %0d", last_handshake - first, cycles));
+    endtask
+
+    // An interval of one unit is 64 cycles. Held for 62 it starts no sweep, held
+    // for 66 it starts one, which ages the one valid flow of each pipe.
+    task automatic test_age_unit();
+      int flow;
+      start_resets();
+      set_register(A_AGE_THRESHOLD, 200);
+      flow = 9'h14D;
+      for (int p = 0; p < PIPES; p++) write_flow(p, flow, 6'b111111, flow_fields(1, 0, 24'hA9E000 + p, p, 1, 2, 0, 3));
+
+      $display("AGE_INTERVAL of one unit for 62 cycles");
+      interval_window(62);
+      run(700);
+      for (int p = 0; p < PIPES; p++) read_flow(p, flow);
+
+      $display("AGE_INTERVAL of one unit for 66 cycles");
+      interval_window(66);
+      run(700);
+      // the sweep has passed each pipe's flow once
+      for (int p = 0; p < PIPES; p++) begin
+        model.pipe[p].age_flow(cycle, flow);
+        read_flow(p, flow);
+      end
+      check_errors();
+    endtask
+
     // AXI outputs sampled just ahead of a rising axi_clk edge
     function automatic void sample(int at_cycle, logic awready, logic wready, logic arready, logic bvalid, logic rvalid,
                                    logic [1:0] bresp, logic [1:0] rresp, logic [31:0] rdata);
@@ -2943,6 +3122,9 @@ module pampas_rce_tb;
         "clears": test_clears();
         "resets": test_resets();
         "reset_stages": test_reset_stages();
+        "rule_rows": test_rule_rows();
+        "clear_writes": test_clear_writes();
+        "age_unit": test_age_unit();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
