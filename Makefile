@@ -124,6 +124,12 @@ SIM_DIR ?= $(BUILD)/sim
 sim:
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),$(SIM_PLUSARGS),$(SIM_DIR)/pampas_rce_tb.log)
 
+# A flow read that timed out behind a full pipe must not end a later read
+# that carries its tag again. The RTL misses this, and the miss is listed in
+# signoff/pending until the sequencer is mended.
+late-completion:
+	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=late_completion,$(SIM_DIR)/late_completion.log)
+
 # four-state reset check
 xcheck:
 	tools/xcheck.sh
@@ -272,7 +278,8 @@ SIGNOFF_STAGGER_S ?= 240
 OWN_CHECKS := scan-shift flat-timing slvt-share clocks-rce_pipe-base clocks-pampas_rce-base \
   equiv-rce_pipe-final equiv-pampas_rce-final scan-shift-narrow flat-timing-rce_pipe-narrow \
   flat-timing-pampas_rce-narrow slvt-share-narrow clocks-rce_pipe-narrow clocks-pampas_rce-narrow \
-  equiv-rce_pipe-narrow equiv-pampas_rce-narrow compare-pins check-floorplan xcheck
+  equiv-rce_pipe-narrow equiv-pampas_rce-narrow compare-pins check-floorplan xcheck \
+  late-completion@late_completion
 
 signoff_revision = for config in $(1); do \
     case $$config in rce_pipe*) jobs=$(PIPE_SIGNOFF_JOBS) ;; *) jobs=$(TOP_SIGNOFF_JOBS) ;; esac; \
@@ -290,17 +297,21 @@ signoff: final-rce_pipe-base final-pampas_rce-base narrow-final
 	( $(call signoff_revision,pampas_rce.narrow) ) >> $(SIGNOFF_DIR)/narrow.verdicts; \
 	cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts; \
 	failed=$$(cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts | grep -vc ': SIGNOFF PASS$$'); \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; failed=$$((failed + 1)); }; \
+	opened=0; \
+	for item in $(OWN_CHECKS); do \
+	  check=$${item%@*}; key=$${item#$$check}; key=$${key#@}; \
+	  if $(MAKE) --no-print-directory $$check; then :; \
+	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then echo "OPEN $$check, listed in signoff/pending"; opened=$$((opened + 1)); \
+	  else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "signoff: $$failed of $$((4 + $(words $(OWN_CHECKS)))) steps failed"; \
+	echo "signoff: $$failed of $$((4 + $(words $(OWN_CHECKS)))) steps failed, $$opened open"; \
 	test $$failed -eq 0
 
 # Continuous integration in two lanes side by side: the bench with its mutants
 # and coverage, and the flow from synthesis to the final layouts of both
 # revisions, the narrow one as the base's ECO, with the checks on them. Every step runs, also after a failure, and its log goes to
 # build/ci. A step that cannot run fails.
-CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck
+CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck late-completion@late_completion
 CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place \
   early-rce_pipe early-pampas_rce final-rce_pipe-base equiv-rce_pipe-final \
   final-pampas_rce-base equiv-pampas_rce-final scan-shift clocks-rce_pipe-base@clock_report \
@@ -328,5 +339,5 @@ ci:
 
 .PHONY: equiv-rce_pipe-narrow equiv-pampas_rce-narrow flat-timing-rce_pipe-narrow flat-timing-pampas_rce-narrow \
   slvt-share-narrow scan-shift-narrow
-.PHONY: FORCE handoff signoff bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE handoff signoff late-completion bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci

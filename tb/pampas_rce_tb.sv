@@ -3002,6 +3002,108 @@ module pampas_rce_tb;
       check_errors();
     endtask
 
+    // ---------------------------------------------------------------- late completions
+
+    // poll CMD_STATUS past the model
+    task automatic raw_wait_command(output logic [31:0] status);
+      logic [1:0] response;
+      int start;
+      start = cycle;
+      forever begin
+        raw_read(A_CMD_STATUS, status, response);
+        if (status[0] !== 1'b1) break;
+        if (cycle - start > 3000) begin
+          fail($sformatf("command still busy after %0d cycles", cycle - start));
+          break;
+        end
+      end
+    endtask
+
+    // A flow read on pipe 4 waits behind a full pipe until it times out. Fifteen
+    // commands later a flow read on pipe 5 carries the same tag, and pipe 4 gets
+    // its slot offset cycles from that read's handshake. The late completion
+    // must not end the waiting read, which must end done with pipe 5's entry.
+    localparam int LATE_OFFSET_LOW = -24;
+    localparam int LATE_OFFSET_HIGH = -1;
+
+    task automatic test_late_completion();
+      logic [31:0] status;
+      logic [31:0] expected [4];
+      logic [31:0] words [4];
+      logic [1:0] response;
+      int arrival;
+      int start;
+      int delay;
+      int handshake;
+      int bad_flow;
+      int good_flow;
+      start_resets();
+      all_modes(MODE_SCRIPT);
+      bad_flow = 9'h033;
+      good_flow = 9'h044;
+      write_flow(4, bad_flow, 6'b111111, flow_fields(1, 1, 24'hBADBAD, 8'h0B, 1, 2, 3, 4));
+      write_flow(5, good_flow, 6'b111111, flow_fields(1, 0, 24'h600D00, 8'h0D, 5, 6, 7, 8));
+
+      // Take pipe 5's entry as read without a late completion
+      read_flow(5, good_flow);
+      for (int w = 0; w < 4; w++) raw_read(A_RDATA + 16'(4 * w), expected[w], response);
+
+      axi_align();
+      start = cycle;
+      reg_write(A_IRQ_ENABLE, 32'h0);
+      delay = last_handshake - start;
+      for (int offset = LATE_OFFSET_LOW; offset <= LATE_OFFSET_HIGH; offset++) begin
+        $display("late flow read on pipe 4 at offset %0d from pipe 5's read", offset);
+
+        // Hold pipe 4 full until its read times out
+        script_clear(4);
+        exact_command(OP_FLOW_READ, 4, 0, bad_flow, 0, 0, arrival);
+        raw_wait_command(status);
+        if (status[3:1] !== CR_TIMEOUT) fail($sformatf("offset %0d: pipe 4's read ended with %0d, expected a timeout", offset, status[3:1]));
+        model.busy = 0;
+        model.result = CR_TIMEOUT;
+        model.command_status.push(cycle, model.command_status_value(), 0);
+
+        // Wrap the tag with fifteen rule reads
+        for (int n = 0; n < 15; n++) begin
+          command(OP_RULE_READ, n % 3, n % WAYS, n, n % BEATS);
+          finish_command();
+        end
+
+        // Read pipe 5 with the timed-out tag while pipe 4 takes its slot
+        axi_align();
+        start = cycle + 30;
+        at(4, start + delay + offset, 0);
+        wait_until(start);
+        if (axi_clk !== 1'b0) fail("bench: late read not aligned");
+        script_clear(5);
+        mode[5] = MODE_SCRIPT;
+        fill_until[5] = NEVER;
+        command(OP_FLOW_READ, 5, 0, good_flow);
+        handshake = last_handshake;
+        if (handshake != start + delay) fail($sformatf("bench: handshake %0d, planned %0d", handshake - start, delay));
+        at(5, handshake + 60, 0);
+        raw_wait_command(status);
+        for (int w = 0; w < 4; w++) raw_read(A_RDATA + 16'(4 * w), words[w], response);
+        check_total++;
+        if (status[3:1] !== CR_DONE || words != expected)
+          fail($sformatf("offset %0d: pipe 5's flow read (tag %0d) ended with %0d and RDATA %h %h %h %h, expected done and %h %h %h %h",
+            offset, status[7:4], status[3:1], words[3], words[2], words[1], words[0],
+            expected[3], expected[2], expected[1], expected[0]));
+
+        // Let both pipes go and resynchronize the model
+        run(40);
+        script_clear(4);
+        script_clear(5);
+        fill_until[4] = 0;
+        fill_until[5] = 0;
+        model.busy = 0;
+        model.result = status[3:1];
+        model.command_status.push(cycle, model.command_status_value(), 0);
+        run(200);
+      end
+    endtask
+
     // AXI outputs sampled just ahead of a rising axi_clk edge
     function automatic void sample(int at_cycle, logic awready, logic wready, logic arready, logic bvalid, logic rvalid,
                                    logic [1:0] bresp, logic [1:0] rresp, logic [31:0] rdata);
@@ -3125,6 +3227,7 @@ module pampas_rce_tb;
         "rule_rows": test_rule_rows();
         "clear_writes": test_clear_writes();
         "age_unit": test_age_unit();
+        "late_completion": test_late_completion();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
