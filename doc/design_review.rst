@@ -126,3 +126,8 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
      - low
      - None. The power and IR figures are stated as estimates on the high side wherever they stand.
      - Sign-off power and IR of both levels.
+   * - 22
+     - A table operation that times out behind a full pipe stays pending and is performed in the pipe's next free slot, however late. Once 15 more commands bring its tag back, its completion ends the command that carries that tag, which row 4's tags were meant to prevent. The specification's bound of 33 cycles from timeout to late completion holds only while the pipe has free slots. Found while looking for a test for a mutant of the sequencer's completion check that survived sign-off's draw.
+     - high
+     - Open. The sequencer must not take a completion for a tag that timed out (for example by dropping the pipe's pending operation on a timeout), which changes the top's netlist. Until then the integration notes give software a reset after each timeout.
+     - Bench test ``late_completion`` (``make late-completion``, listed as a miss in ``signoff/pending``): it fails at 14 of 24 offsets.

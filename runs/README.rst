@@ -394,6 +394,16 @@ them empty.
      -
      -
      - `Sign-off of both revisions on a clean checkout of commit cbd2154 <signoff_clean_cbd2154.rst>`_
+   * - bench tests for the surviving mutants; late completion test
+     - both
+     - bench (``--only`` mutants, bench, gatesim); late completion fails at 14 of 24 offsets
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Bench tests for the surviving mutants, and a late table completion <bench_mutants.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
