@@ -1,20 +1,21 @@
 name,figure,value
+pampas_rce,aspect_ratio,3.51146
 pampas_rce,bench_latency_cycles,10
 pampas_rce,bench_pipe_gdesc_per_s,1.1905
 pampas_rce,bench_traffic_end_ns,4355
 pampas_rce,bench_traffic_start_ns,2248
-pampas_rce,cell_area_um2,5601.23
-pampas_rce,core_area_um2,455026
-pampas_rce,die_area_um2,461746
+pampas_rce,cell_area_um2,5700.23
+pampas_rce,core_area_um2,453474
+pampas_rce,die_area_um2,460563
 pampas_rce,excepted_endpoints,110
 pampas_rce,exceptions,3
-pampas_rce,hold_slack_ns,0.007422
+pampas_rce,hold_slack_ns,0.010248
 pampas_rce,period_ns,0.7
-pampas_rce,power_mw,26.7103
-pampas_rce,setup_slack_ns,0.014299
+pampas_rce,power_mw,1678.14
+pampas_rce,setup_slack_ns,0.025943
 pampas_rce,synth_cells,15485
 pampas_rce,timed_endpoints,42557
-pampas_rce,wire_length_um,485450
+pampas_rce,wire_length_um,507771
 pampas_rce_narrow,aspect_ratio,3.37097
 pampas_rce_narrow,bench_latency_cycles,10
 pampas_rce_narrow,bench_pipe_gdesc_per_s,1.1905

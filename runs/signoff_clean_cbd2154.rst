@@ -35,6 +35,16 @@ record of the narrow top's scan enable bound) with an empty build folder, on
    and the project's own checks were run one after another by their make
    targets, in the recipe's order (``OWN_CHECKS`` in the Makefile).
 
+4. On 2026-12-25 the base top was run once more, alone on the machine, in
+   the same checkout and on the same layouts, by the recipe's command line
+   (``signoff run signoff/pampas_rce.toml -j 7 --record --out
+   build/signoff/pampas_rce``). A link from the checkout's parent folder to
+   the locked limits let the ``lock`` check compare them; the earlier runs
+   in this checkout had found no locked copy and left ``lock`` not
+   applicable. The run took 2 hours 40 minutes, its largest process held
+   17 GB, and the machine's memory in use peaked at 42 GB while a second top
+   run and a bench run went beside it.
+
 So every verdict below comes from the same checkout and the same layouts as
 built from clean, but not from one uninterrupted ``make signoff``.
 
@@ -63,9 +73,9 @@ Verdicts
      - +54.2 / +1.3
      - 47,399 um2, 4,969 um2 of cells, 206.6 mW
    * - ``pampas_rce`` base
-     - not ended: the fourth run had passed 25 checks (slack 36 of 36 items, ir, lvs, routing, clocks, sdc, constrained, exceptions, power, equiv, rtl among them) and was in DRC when the session ended
-     - slack passes; figures with the verdict
-     - ir passes (2 of 2 items)
+     - SIGNOFF PASS (29 checks, lock and levels included; frozen, antenna, rebuilt, faults and record not applicable; DRC 9,577 s into the run)
+     - +25.9 / +10.2
+     - IR 1.68% VDD / 1.45% VSS (limit 2%); DRC 0 violations of 258 rules on 948 of the die's 4,736 windows; LVS 0 shorts, 0 of 50,605 nets open; 460,563 um2, aspect 3.511, 5,700.2 um2 of cells, 1,678.1 mW
    * - ``pampas_rce`` narrow
      - SIGNOFF PASS (29 checks, frozen and levels included; lock, antenna, rebuilt, faults and record not applicable; DRC 11,449 s into the run)
      - +11.2 / +10.2
@@ -76,12 +86,24 @@ The narrow top's run is whole and gives SIGNOFF PASS; its last lines::
   PASS  drc          3 of 3 items passed, 11449 s
   SIGNOFF PASS pampas_rce_narrow: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-The base top has no whole run on these layouts. Its first run was killed by
-the out-of-memory killer after 909 s (beside the test), the second stopped
-on the full disk, the third was killed again by the out-of-memory killer
-after 1,642 s with only the two tops' runs side by side on the machine, and
-the fourth had passed 25 checks and was still in DRC when the session
-ended.
+The base top's fifth run is whole and gives SIGNOFF PASS; its last lines::
+
+  PASS  drc          3 of 3 items passed, 9577 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pampas_rce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst items: setup in ``func`` at SS +25.9 ps (``ing4_desc[31]`` to a
+row's ingress register), hold in ``func`` at FF +10.2 ps (between two
+ingress registers of row 0 on the scan path), shift setup +463.8 ps. The
+deck's 1,078,574 markers of 14 rules that stock blocks also break are not
+judged by sign-off. Its earlier runs on these layouts were lost: the first
+was killed by the out-of-memory killer after 909 s (beside the test), the
+second stopped on the full disk, the third was killed again by the
+out-of-memory killer after 1,642 s with only the two tops' runs side by
+side on the machine, and the fourth had passed 25 checks and was still in
+DRC when the session ended.
 ``make signoff`` now runs the tops one after the other.
 
 Own checks
