@@ -72,6 +72,9 @@ module rce_sequencer
   logic                               beat_taken;
   logic                               waiting;
   logic [TAG_W-1:0]                   wait_tag;
+  logic [TAG_W-1:0]                   wait_bus_tag;
+  logic [PIPES-1:0]                   tag_phase;
+  logic [TAG_W-1:0]                   send_tag;
   logic                               wait_rule_read;
   logic                               wait_flow_read;
   logic [TIMER_W-1:0]                 timer;
@@ -113,6 +116,11 @@ module rce_sequencer
     end
   end
 
+  // Tag the operation on the bus with its pipe and that pipe's phase bit,
+  // which fill the four tag bits. The register file's tag only goes back to
+  // CMD_STATUS.
+  assign send_tag = TAG_W'({cmd_pipe, tag_phase[cmd_pipe]});
+
   // Load the bus data in every cycle. The register file holds it from the
   // event until the next one, which cannot come before it is sent.
   always_ff @(posedge clk) begin
@@ -124,11 +132,28 @@ module rce_sequencer
     tbl_op_index <= cmd_index;
     tbl_op_beat <= cmd_beat;
     tbl_op_mask <= cmd_mask;
-    tbl_op_tag <= cmd_tag;
+    tbl_op_tag <= send_tag;
+  end
+
+  // Flip a pipe's phase when its operation times out, so that the operation,
+  // which may still complete, never matches a later one to that pipe. An
+  // older timed-out operation with the new phase is gone by then: the later
+  // operation reached the pipe and replaced it, or found it already in a
+  // slot, about 1,000 cycles before this timeout.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !axi_up) begin
+      tag_phase <= '0;
+    end else begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (timed_out && (wait_bus_tag[TAG_W-1:1] == PIPE_W'(pipe))) begin
+          tag_phase[pipe] <= !tag_phase[pipe];
+        end
+      end
+    end
   end
 
   // match completion beats
-  assign rsp_match = waiting && axi_up && rsp_valid && (rsp_tag == wait_tag);
+  assign rsp_match = waiting && axi_up && rsp_valid && (rsp_tag == wait_bus_tag);
   assign rsp_final = rsp_match && (!wait_flow_read || (rsp_last && (&beats_seen)));
   assign timed_out = waiting && axi_up && !rsp_final && (timer == TIMER_W'(TIMEOUT_CYCLES - 1));
   assign finish = rsp_final || timed_out;
@@ -138,6 +163,7 @@ module rce_sequencer
     if (!rst_n || !axi_up) begin
       waiting <= 1'b0;
       wait_tag <= '0;
+      wait_bus_tag <= '0;
       wait_rule_read <= 1'b0;
       wait_flow_read <= 1'b0;
       timer <= '0;
@@ -146,6 +172,7 @@ module rce_sequencer
     end else if (cmd_taken) begin
       waiting <= 1'b1;
       wait_tag <= cmd_tag;
+      wait_bus_tag <= send_tag;
       wait_rule_read <= (cmd_code == OP_RULE_READ);
       wait_flow_read <= (cmd_code == OP_FLOW_READ);
       timer <= '0;
