@@ -3104,6 +3104,89 @@ module pampas_rce_tb;
       end
     endtask
 
+    // The same on one pipe: pipe 4's second flow read carries the timed-out
+    // read's tag, and pipe 4 frees one slot offset cycles from its handshake.
+    // A slot ahead of the second read's arrival goes to the first read, whose
+    // completion must be dropped; a later slot goes to the second read, which
+    // has replaced the first. Either way the second read ends done with its
+    // own entry.
+    localparam int SAME_OFFSET_LOW = -16;
+    localparam int SAME_OFFSET_HIGH = 9;
+
+    task automatic test_late_same_pipe();
+      logic [31:0] status;
+      logic [31:0] expected [4];
+      logic [31:0] words [4];
+      logic [1:0] response;
+      int arrival;
+      int start;
+      int delay;
+      int handshake;
+      int bad_flow;
+      int good_flow;
+      start_resets();
+      all_modes(MODE_SCRIPT);
+      bad_flow = 9'h033;
+      good_flow = 9'h044;
+      write_flow(4, bad_flow, 6'b111111, flow_fields(1, 1, 24'hBADBAD, 8'h0B, 1, 2, 3, 4));
+      write_flow(4, good_flow, 6'b111111, flow_fields(1, 0, 24'h600D00, 8'h0D, 5, 6, 7, 8));
+
+      // take the good entry as read without a late completion
+      read_flow(4, good_flow);
+      for (int w = 0; w < 4; w++) raw_read(A_RDATA + 16'(4 * w), expected[w], response);
+
+      axi_align();
+      start = cycle;
+      reg_write(A_IRQ_ENABLE, 32'h0);
+      delay = last_handshake - start;
+      for (int offset = SAME_OFFSET_LOW; offset <= SAME_OFFSET_HIGH; offset++) begin
+        $display("free slot on pipe 4 at offset %0d from its second read", offset);
+
+        // hold pipe 4 full until its first read times out
+        script_clear(4);
+        exact_command(OP_FLOW_READ, 4, 0, bad_flow, 0, 0, arrival);
+        raw_wait_command(status);
+        if (status[3:1] !== CR_TIMEOUT) fail($sformatf("offset %0d: pipe 4's first read ended with %0d, expected a timeout", offset, status[3:1]));
+        model.busy = 0;
+        model.result = CR_TIMEOUT;
+        model.command_status.push(cycle, model.command_status_value(), 0);
+
+        // wrap the tag with fifteen rule reads
+        for (int n = 0; n < 15; n++) begin
+          command(OP_RULE_READ, n % 3, n % WAYS, n, n % BEATS);
+          finish_command();
+        end
+
+        // read the good entry with the timed-out tag, one free slot near its arrival
+        axi_align();
+        start = cycle + 30;
+        script_clear(4);
+        at(4, start + delay + offset, 0);
+        wait_until(start);
+        if (axi_clk !== 1'b0) fail("bench: late read not aligned");
+        command(OP_FLOW_READ, 4, 0, good_flow);
+        handshake = last_handshake;
+        if (handshake != start + delay) fail($sformatf("bench: handshake %0d, planned %0d", handshake - start, delay));
+        at(4, handshake + 60, 0);
+        raw_wait_command(status);
+        for (int w = 0; w < 4; w++) raw_read(A_RDATA + 16'(4 * w), words[w], response);
+        check_total++;
+        if (status[3:1] !== CR_DONE || words != expected)
+          fail($sformatf("offset %0d: pipe 4's second read (tag %0d) ended with %0d and RDATA %h %h %h %h, expected done and %h %h %h %h",
+            offset, status[7:4], status[3:1], words[3], words[2], words[1], words[0],
+            expected[3], expected[2], expected[1], expected[0]));
+
+        // let the pipe go and resynchronize the model
+        run(40);
+        script_clear(4);
+        fill_until[4] = 0;
+        model.busy = 0;
+        model.result = status[3:1];
+        model.command_status.push(cycle, model.command_status_value(), 0);
+        run(200);
+      end
+    endtask
+
     // AXI outputs sampled just ahead of a rising axi_clk edge
     function automatic void sample(int at_cycle, logic awready, logic wready, logic arready, logic bvalid, logic rvalid,
                                    logic [1:0] bresp, logic [1:0] rresp, logic [31:0] rdata);
@@ -3228,6 +3311,7 @@ module pampas_rce_tb;
         "clear_writes": test_clear_writes();
         "age_unit": test_age_unit();
         "late_completion": test_late_completion();
+        "late_same_pipe": test_late_same_pipe();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
