@@ -125,10 +125,11 @@ sim:
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),$(SIM_PLUSARGS),$(SIM_DIR)/pampas_rce_tb.log)
 
 # A flow read that timed out behind a full pipe must not end a later read
-# that carries its tag again. The RTL misses this, and the miss is listed in
-# signoff/pending until the sequencer is mended.
+# that carries its tag again, on another pipe or on the same one. Sign-off's
+# bench holds twelve runs, so the same-pipe case runs only here.
 late-completion:
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=late_completion,$(SIM_DIR)/late_completion.log)
+	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=late_same_pipe,$(SIM_DIR)/late_same_pipe.log)
 
 # four-state reset check
 xcheck:
@@ -279,7 +280,7 @@ OWN_CHECKS := scan-shift flat-timing slvt-share clocks-rce_pipe-base clocks-pamp
   equiv-rce_pipe-final equiv-pampas_rce-final scan-shift-narrow flat-timing-rce_pipe-narrow \
   flat-timing-pampas_rce-narrow slvt-share-narrow clocks-rce_pipe-narrow clocks-pampas_rce-narrow \
   equiv-rce_pipe-narrow equiv-pampas_rce-narrow compare-pins check-floorplan xcheck \
-  late-completion@late_completion
+  late-completion
 
 signoff_revision = for config in $(1); do \
     case $$config in rce_pipe*) jobs=$(PIPE_SIGNOFF_JOBS) ;; *) jobs=$(TOP_SIGNOFF_JOBS) ;; esac; \
@@ -311,7 +312,7 @@ signoff: final-rce_pipe-base final-pampas_rce-base narrow-final
 # and coverage, and the flow from synthesis to the final layouts of both
 # revisions, the narrow one as the base's ECO, with the checks on them. Every step runs, also after a failure, and its log goes to
 # build/ci. A step that cannot run fails.
-CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck late-completion@late_completion
+CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck late-completion
 CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place \
   early-rce_pipe early-pampas_rce final-rce_pipe-base equiv-rce_pipe-final \
   final-pampas_rce-base equiv-pampas_rce-final scan-shift clocks-rce_pipe-base@clock_report \

@@ -69,7 +69,8 @@
       "+test=reset_stages",
       "+test=rule_rows",
       "+test=clear_writes",
-      "+test=age_unit"
+      "+test=age_unit",
+      "+test=late_completion"
     ],
     "timescale": "1ns/1ps"
   },
