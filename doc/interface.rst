@@ -402,7 +402,10 @@ and the row is below 64 for a rule operation. Otherwise it answers SLVERR and
 nothing starts. An accepted command sets ``busy``, takes the next tag (the tag
 counts 1, 2 and so on from ``axi_rst_n``, modulo 16, and carries on across
 ``rst_n`` alone) and ends with one of these results. The result field keeps
-the last command's result while a new command is busy.
+the last command's result while a new command is busy. This tag only numbers
+commands for software. The operation on the table bus carries a tag chosen
+by the sequencer from the pipe number, as the specification's table access
+section describes.
 
 .. list-table:: ``CMD_STATUS`` result
    :header-rows: 1
@@ -624,7 +627,9 @@ Meeting on one resource
    * - an error event in the cycle in which a clear takes effect
      - the event is kept
    * - descriptors on six consecutive cycles with a table command pending
-     - every descriptor is served; the command waits for a free cycle and ends with timeout after 1,024 cycles
+     - every descriptor is served; the command waits for a free cycle and ends with timeout after 1,024 cycles. The operation stays pending and is performed in the pipe's next free slot, unless a later command to the same pipe replaces it first
+   * - the completion of a timed-out operation while a later command is busy
+     - the completion is dropped; the later command ends with its own completion or its own timeout, and ``RDATA`` and ``CMD_STATUS`` show its result alone
    * - ``rst_n`` alone
      - the ``clk`` side (pipes, tables, retiming, sequencer, error state, staged entries) is cleared and initialized again; a busy command ends as aborted; register settings keep their values; the AXI port keeps working, and ``CMD`` and ``STAGE`` writes answer SLVERR until the core is ready
    * - ``axi_rst_n`` alone

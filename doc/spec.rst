@@ -249,13 +249,39 @@ newest entry in S7 and returns it in four beats.
 
 No AXI response waits on a table operation. Software polls ``CMD_STATUS``. A
 command that gets no completion within 1,024 ``clk`` cycles ends with a
-timeout. A completion whose tag is not the one awaited is dropped, so a late
-completion never ends any of the next 15 commands. The tag has four bits, so
-the sixteenth command after a timed-out one carries its tag again. A late
-completion comes back at most 33 cycles after the timeout (the spine, the
-pipe and the beats on top of the wait for a slot, see Minimum lengths), and
-15 commands cannot be written and finished in that time, so the tag never
-wraps onto a completion still in flight.
+timeout. This happens only while the sender breaks the ingress contract and
+keeps the pipe full. The operation then stays pending in the pipe and is
+performed in its next free slot, however late, unless a later operation to
+the same pipe replaces it first. A late completion never ends a later
+command.
+
+Tags
+....
+
+The tag on the table bus is chosen by the sequencer, not taken from the
+register file. It holds the pipe number in bits 3:1 and the pipe's phase bit
+in bit 0. The sequencer keeps one phase bit for each pipe, flips it when an
+operation to that pipe times out, and clears all eight with either reset.
+Only a completion beat with the tag of the awaited operation is taken, and
+every other beat is dropped. The register file's tag, which counts commands,
+is kept for ``CMD_STATUS`` and is never sent.
+
+A late completion carries the tag of its timed-out operation, and no later
+command waits for that tag:
+
+- A command to another pipe waits for another pipe number.
+- A later command to the same pipe carries the other phase, because the
+  timeout flipped it.
+- The phase comes back only when a later operation to that pipe times out in
+  turn. That operation reached the pipe at most ten cycles after it was
+  sent, where it either replaced the older one or found it already in a
+  slot. A slot's completion reaches the sequencer at most 23 cycles later,
+  so the older operation has gone almost 1,000 cycles before the second
+  timeout.
+- ``rst_n`` clears the pipes and the spine together with the sequencer, and
+  while ``axi_rst_n`` is asserted every completion is discarded and
+  ``tbl_clear`` drops pending operations (see Minimum lengths), so no
+  operation sent before a reset completes after it.
 
 Initialization and aging
 ~~~~~~~~~~~~~~~~~~~~~~~~
