@@ -129,5 +129,5 @@ rows marked as open name the item in ``signoff/pending`` or ``tb/pending``.
    * - 22
      - A table operation that times out behind a full pipe stays pending and is performed in the pipe's next free slot, however late. Once 15 more commands bring its tag back, its completion ends the command that carries that tag, which row 4's tags were meant to prevent. The specification's bound of 33 cycles from timeout to late completion holds only while the pipe has free slots. Found while looking for a test for a mutant of the sequencer's completion check that survived sign-off's draw.
      - high
-     - Open. The sequencer must not take a completion for a tag that timed out (for example by dropping the pipe's pending operation on a timeout), which changes the top's netlist. Until then the integration notes give software a reset after each timeout.
-     - Bench test ``late_completion`` (``make late-completion``, listed as a miss in ``signoff/pending``): it fails at 14 of 24 offsets.
+     - The sequencer tags each operation on the table bus with its pipe number and a phase bit of that pipe, which flips when an operation to the pipe times out, and keeps the register file's tag for ``CMD_STATUS``. A later command to another pipe or to the same pipe then waits for another tag, and the older operation is gone before the phase comes back. The top must be laid out and signed off again.
+     - Bench tests ``late_completion`` (in sign-off's bench) and ``late_same_pipe`` (``make late-completion``): both pass at every offset, and fail at 14 of 24 and 22 of 26 offsets on the earlier sequencer.

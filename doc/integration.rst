@@ -184,29 +184,27 @@ view carries another corner's delays or the port driver's delay. ASAP7 has
 one extraction rule set, so one extraction serves every corner, and the
 same parasitics are given once for each corner.
 
-Known defect: late table completions
-------------------------------------
+Late table completions
+----------------------
 
 A table command ends with timeout only when the sender breaks the ingress
 contract and keeps a pipe full for 1,024 ``clk`` cycles. The timed-out
 operation stays pending in that pipe and is performed in the pipe's next
-free slot, however late that is. If software has meanwhile issued the 15
-commands that bring the timed-out tag back, the late completion ends the
-command that carries the tag: a flow read can then end with a data error,
-and with the other pipe's entry in ``RDATA``. The table access section of
-the specification bounds a late completion to 33 cycles after the timeout,
-which holds only while the pipe has free slots, so this revision breaks its
-rule that a late completion never ends a later command. The bench test
-``late_completion`` (``make late-completion``) shows the miss, which is
-listed as open.
+free slot, however late that is, unless a later command to the same pipe
+replaces it. A timed-out write can therefore still land, so read the entry
+back before you rely on it.
 
-Until the sequencer is mended, treat a timeout as a fault of the traffic
-source. After a command ends with timeout, assert ``axi_rst_n`` for at least
-32 ``axi_clk`` cycles before the next table command, then restore the
-register settings, since the register file returns to its reset values. The
-reset drops the pending operation in every pipe. With that reset after each
-timeout, the ``late_completion`` test passed at all 24 offsets in a trial run
-that is not part of the bench.
+The sequencer drops the late completion whatever the tags in ``CMD_STATUS``
+show, and the bench tests ``late_completion`` and ``late_same_pipe`` (``make
+late-completion``) check this. The top's layouts of commit ``cbd2154`` and
+the hand-off views built from them predate that sequencer. In those, a late
+completion that arrives while the sixteenth later command is busy ends that
+command, which carries the same tag, and a flow read can then end with a
+data error and with another pipe's entry in ``RDATA``. If you use those views, assert
+``axi_rst_n`` for at least 32 ``axi_clk`` cycles after a command ends with
+timeout and before the next table command, then restore the register
+settings, since the register file returns to its reset values. The reset
+drops the pending operation in every pipe.
 
 Estimates
 ---------
