@@ -75,6 +75,15 @@ sdc = ["constraints/pampas_rce.func.sdc"]
 name = "shift"
 sdc = ["constraints/pampas_rce.shift.sdc"]
 
+# The late completion on one pipe, from the same testbench. The bench
+# already holds twelve runs, and no other run depends on a pipe's tag phase.
+[[extra_bench]]
+top = "pampas_rce_tb"
+files = ["tb/rce_model.sv", "tb/pampas_rce_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=late_same_pipe"]
+
 # The partition, placed eight times. Its power at the top is that of its own
 # sign-off run, its macros included, so no macro_mw is set here. Its RTL
 # stays among the design files.
