@@ -283,6 +283,10 @@ command waits for that tag:
   ``tbl_clear`` drops pending operations (see Minimum lengths), so no
   operation sent before a reset completes after it.
 
+A late completion can still meet a beat of the awaited operation in the
+spine, where the nearer pipe's beat wins. The awaited command then misses
+that beat and ends with timeout, never with the data of another operation.
+
 Initialization and aging
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
