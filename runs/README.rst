@@ -404,6 +404,16 @@ them empty.
      -
      -
      - `Bench tests for the surviving mutants, and a late table completion <bench_mutants.rst>`_
+   * - sequencer's late completion fix, synthesis of the top
+     - ``pampas_rce``
+     - synthesis; bench passes, late completion tests at every offset
+     - +8.0
+     -
+     -
+     -
+     -
+     - 2,471
+     - `The sequencer's late completion fix <sequencer_late_completion.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
