@@ -274,7 +274,7 @@ handoff: $(foreach outline,base narrow,$(call pipe_views,$(outline),$(PIPE_VIEW_
 # counts only with the verdict SIGNOFF PASS.
 SIGNOFF_ARGS ?=
 PIPE_SIGNOFF_JOBS ?= 6
-TOP_SIGNOFF_JOBS ?= 7
+TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_STAGGER_S ?= 240
 OWN_CHECKS := scan-shift flat-timing slvt-share clocks-rce_pipe-base clocks-pampas_rce-base \
   equiv-rce_pipe-final equiv-pampas_rce-final scan-shift-narrow flat-timing-rce_pipe-narrow \
