@@ -404,6 +404,16 @@ them empty.
      -
      -
      - `Bench tests for the surviving mutants, and a late table completion <bench_mutants.rst>`_
+   * - base revision with the new sequencer, sign-off on a clean checkout of ``60d121d``
+     - both
+     - sign-off: partition SIGNOFF PASS; top 28 checks pass, ``levels`` failed (partition's run not ended when the top's began)
+     - +1.5
+     -
+     - +9.5
+     -
+     - 0
+     - 5,696
+     - `Sign-off of the base revision with the new sequencer, commit 60d121d <signoff_60d121d.rst>`_
    * - sequencer's late completion fix, synthesis of the top
      - ``pampas_rce``
      - synthesis; bench passes, late completion tests at every offset

@@ -154,4 +154,4 @@ byte for byte.
 Not run
 -------
 
-- ``signoff run --release`` at either top: a release run compares its figures with the record, so it can only follow a top's recorded run, and there was no time left for it in this session.
+- ``signoff run --release`` at either top. A narrow top's release run at 4 jobs beside the base top's recorded run was stopped after 17 passed checks, since its DRC at that pace would not have ended inside the session. The base top's release run at 12 jobs, after its recorded run, was stopped after 21 passed checks, once the late table completion had been mended in the RTL and these layouts no longer matched it (record of the sign-off of the base revision with the new sequencer).
