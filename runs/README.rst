@@ -424,6 +424,16 @@ them empty.
      -
      - 2,471
      - `The sequencer's late completion fix <sequencer_late_completion.rst>`_
+   * - top, narrow, egress ports held also against the control strip's reset register (``ff8630e``)
+     - ``pampas_rce``
+     - GDS; flat timing 38 of 38
+     - +30.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 5,468
+     - `Hold at the narrow top's egress ports <narrow_egress_hold.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
