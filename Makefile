@@ -271,7 +271,8 @@ handoff: $(foreach outline,base narrow,$(call pipe_views,$(outline),$(PIPE_VIEW_
 # the narrow one a few minutes behind, so that their records are not written
 # at the same moment; the tops' runs go one after the other, since two of
 # them side by side outgrew the machine's 48 GB and one was killed. A run
-# counts only with the verdict SIGNOFF PASS.
+# counts only with the verdict SIGNOFF PASS, which sign-off's last line puts
+# before its counts of checks.
 SIGNOFF_ARGS ?=
 PIPE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 12
@@ -297,7 +298,7 @@ signoff: final-rce_pipe-base final-pampas_rce-base narrow-final
 	( $(call signoff_revision,pampas_rce) ) >> $(SIGNOFF_DIR)/base.verdicts; \
 	( $(call signoff_revision,pampas_rce.narrow) ) >> $(SIGNOFF_DIR)/narrow.verdicts; \
 	cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts; \
-	failed=$$(cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts | grep -vc ': SIGNOFF PASS$$'); \
+	failed=$$(cat $(SIGNOFF_DIR)/base.verdicts $(SIGNOFF_DIR)/narrow.verdicts | grep -Evc '^[^ ]+: SIGNOFF PASS( |$$)'); \
 	opened=0; \
 	for item in $(OWN_CHECKS); do \
 	  check=$${item%@*}; key=$${item#$$check}; key=$${key#@}; \
