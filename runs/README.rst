@@ -434,6 +434,36 @@ them empty.
      - 0
      - 5,468
      - `Hold at the narrow top's egress ports <narrow_egress_hold.rst>`_
+   * - both revisions, ``make signoff`` from a clean checkout of ``ff8630e``, base top
+     - ``pampas_rce``
+     - SIGNOFF PASS (29 checks)
+     - +1.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,696
+     - `Sign-off of both revisions by make signoff from a clean checkout of ff8630e <signoff_ff8630e.rst>`_
+   * - the same run, narrow top
+     - ``pampas_rce``
+     - SIGNOFF PASS (30 checks)
+     - +30.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 5,468
+     - `Sign-off of both revisions by make signoff from a clean checkout of ff8630e <signoff_ff8630e.rst>`_
+   * - the same run, partitions of both revisions, and their release runs
+     - ``rce_pipe``
+     - SIGNOFF PASS (28 and 29 checks; release 29 and 30)
+     - +42.5 / +54.2
+     - 0
+     - +6.3 / +1.3
+     - 0
+     - 0
+     - 4,874 / 4,969
+     - `Sign-off of both revisions by make signoff from a clean checkout of ff8630e <signoff_ff8630e.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
