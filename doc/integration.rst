@@ -196,7 +196,10 @@ back before you rely on it.
 
 The sequencer drops the late completion whatever the tags in ``CMD_STATUS``
 show, and the bench tests ``late_completion`` and ``late_same_pipe`` (``make
-late-completion``) check this. The top's layouts of commit ``cbd2154`` and
+late-completion``) check this. The layouts signed off from commit
+``ff8630e`` and the hand-off views that ``make handoff`` writes from them
+(52 files and their checksums) carry this sequencer. The top's layouts of
+commit ``cbd2154`` and
 the hand-off views built from them predate that sequencer. In those, a late
 completion that arrives while the sixteenth later command is busy ends that
 command, which carries the same tag, and a flow read can then end with a
