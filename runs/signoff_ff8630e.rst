@@ -111,3 +111,29 @@ their figures lie within the release bars of the figures just recorded.
 The output folders lay outside ``build/signoff``, where the tops' ``levels``
 check looks for the partitions' runs. The tops' release runs have not been
 made.
+
+Verdict lines
+-------------
+
+The recipe's verdict files of the run (``build/signoff/base.verdicts`` and
+``narrow.verdicts``), then the release runs' last lines::
+
+  rce_pipe: SIGNOFF PASS rce_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  pampas_rce: SIGNOFF PASS pampas_rce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  rce_pipe.narrow: SIGNOFF PASS rce_pipe_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  pampas_rce.narrow: SIGNOFF PASS pampas_rce_narrow: 30 passed; not applicable: antenna, rebuilt, faults, record
+  rce_pipe: SIGNOFF PASS rce_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  rce_pipe.narrow: SIGNOFF PASS rce_pipe_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``antenna`` is not applicable because the kit has no antenna rules;
+``rebuilt`` and ``faults`` because none is listed; ``frozen`` at the base
+because it freezes nothing; ``record`` in the recorded runs because they
+write the record.
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout, after the run, wrote 52 views of both
+revisions and both levels (routed database, DEF, GDS, LEF, Liberty and SPEF
+at the slow, typical and fast corners, netlist, the SDC of each mode) and
+their checksums into ``build/handoff``, in about four minutes.
