@@ -464,6 +464,16 @@ them empty.
      - 0
      - 4,874 / 4,969
      - `Sign-off of both revisions by make signoff from a clean checkout of ff8630e <signoff_ff8630e.rst>`_
+   * - the same checkout, release runs of both tops
+     - ``pampas_rce``
+     - SIGNOFF PASS (base 30 checks, narrow 31, ``record`` included)
+     - +1.5 / +30.3
+     - 0
+     - +9.5 / +10.1
+     - 0
+     - 0
+     - 5,696 / 5,468
+     - `Sign-off of both revisions by make signoff from a clean checkout of ff8630e <signoff_ff8630e.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic

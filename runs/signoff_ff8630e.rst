@@ -1,5 +1,5 @@
 Sign-off of both revisions by make signoff from a clean checkout of ff8630e
-==========================================================================
+===========================================================================
 
 What ran
 --------
@@ -109,14 +109,40 @@ Both gave SIGNOFF PASS: the base partition with 29 checks (07:10 to 08:23)
 and the narrow partition with 30 (08:23 to 09:37), ``record`` included, so
 their figures lie within the release bars of the figures just recorded.
 The output folders lay outside ``build/signoff``, where the tops' ``levels``
-check looks for the partitions' runs. The tops' release runs have not been
-made.
+check looks for the partitions' runs. The tops' release runs follow.
+
+Release runs of the tops
+------------------------
+
+In the same checkout, after the recorded runs and the partitions' release
+runs had ended, each top was run with the release bars, alone on the
+machine at 14 jobs, one after the other::
+
+  signoff run signoff/pampas_rce.toml -j 14 --release --out <outside build/signoff>
+  signoff run signoff/pampas_rce.narrow.toml -j 14 --release --out <outside build/signoff>
+
+The base top gave SIGNOFF PASS with 30 checks (11:44 to 13:17), ``record``
+included, so its figures lie within the release bars of the figures just
+recorded (setup +1.5 ps, hold +9.5 ps, the same as in the recorded run).
+The narrow top gave SIGNOFF PASS with 31 checks (13:17 to 14:49),
+``record`` included (setup +30.3 ps, hold +10.1 ps, as recorded).
+``levels`` read the partitions' recorded runs under ``build/signoff``.
+
+At a release only the design's own bench counts for the mutants, not the
+extra bench that runs ``late_same_pipe``. The mutant check then
+passes at both tops with 29 of 30 over all modules and 18 of 20 in control
+logic (survivor 10 of the sequencer's tag phase, which ``late_same_pipe`` catches,
+and survivors 91 and 105, record of the bench tests for the surviving
+mutants); the bars are 85% and 70%. DRC ran on 948 of the base top's
+4,736 windows and on 911 of the narrow top's 4,551, as in the recorded
+runs; 1,076,638 and 1,047,474 markers in 14 rules that stock blocks break
+too are not judged.
 
 Verdict lines
 -------------
 
 The recipe's verdict files of the run (``build/signoff/base.verdicts`` and
-``narrow.verdicts``), then the release runs' last lines::
+``narrow.verdicts``), then the four release runs' last lines::
 
   rce_pipe: SIGNOFF PASS rce_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   pampas_rce: SIGNOFF PASS pampas_rce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -124,6 +150,8 @@ The recipe's verdict files of the run (``build/signoff/base.verdicts`` and
   pampas_rce.narrow: SIGNOFF PASS pampas_rce_narrow: 30 passed; not applicable: antenna, rebuilt, faults, record
   rce_pipe: SIGNOFF PASS rce_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   rce_pipe.narrow: SIGNOFF PASS rce_pipe_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  pampas_rce: SIGNOFF PASS pampas_rce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pampas_rce.narrow: SIGNOFF PASS pampas_rce_narrow: 31 passed; not applicable: antenna, rebuilt, faults
 
 ``antenna`` is not applicable because the kit has no antenna rules;
 ``rebuilt`` and ``faults`` because none is listed; ``frozen`` at the base
