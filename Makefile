@@ -131,6 +131,14 @@ late-completion:
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=late_completion,$(SIM_DIR)/late_completion.log)
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=late_same_pipe,$(SIM_DIR)/late_same_pipe.log)
 
+# Table state that must survive: the flows of a sweep that axi_rst_n alone
+# interrupts, and a late flow write's entry when the next one is staged in
+# the cycles after its slot. Sign-off's bench holds twelve runs, so each case
+# runs alone here, and aging and clear_writes call it too.
+table-state:
+	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=aging_axi_reset,$(SIM_DIR)/aging_axi_reset.log)
+	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=write_staging,$(SIM_DIR)/write_staging.log)
+
 # four-state reset check
 xcheck:
 	tools/xcheck.sh
@@ -281,7 +289,7 @@ OWN_CHECKS := scan-shift flat-timing slvt-share clocks-rce_pipe-base clocks-pamp
   equiv-rce_pipe-final equiv-pampas_rce-final scan-shift-narrow flat-timing-rce_pipe-narrow \
   flat-timing-pampas_rce-narrow slvt-share-narrow clocks-rce_pipe-narrow clocks-pampas_rce-narrow \
   equiv-rce_pipe-narrow equiv-pampas_rce-narrow compare-pins check-floorplan xcheck \
-  late-completion
+  late-completion table-state
 
 signoff_revision = for config in $(1); do \
     case $$config in rce_pipe*) jobs=$(PIPE_SIGNOFF_JOBS) ;; *) jobs=$(TOP_SIGNOFF_JOBS) ;; esac; \
@@ -313,7 +321,7 @@ signoff: final-rce_pipe-base final-pampas_rce-base narrow-final
 # and coverage, and the flow from synthesis to the final layouts of both
 # revisions, the narrow one as the base's ECO, with the checks on them. Every step runs, also after a failure, and its log goes to
 # build/ci. A step that cannot run fails.
-CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck late-completion
+CI_FUNCTION_STEPS := signoff-bench signoff-mutants xcheck late-completion table-state
 CI_LAYOUT_STEPS := synth-rce_pipe synth-pampas_rce equiv-rce_pipe floorplan place \
   early-rce_pipe early-pampas_rce final-rce_pipe-base equiv-rce_pipe-final \
   final-pampas_rce-base equiv-pampas_rce-final scan-shift clocks-rce_pipe-base@clock_report \
@@ -341,5 +349,5 @@ ci:
 
 .PHONY: equiv-rce_pipe-narrow equiv-pampas_rce-narrow flat-timing-rce_pipe-narrow flat-timing-pampas_rce-narrow \
   slvt-share-narrow scan-shift-narrow
-.PHONY: FORCE handoff signoff late-completion bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
+.PHONY: FORCE handoff signoff late-completion table-state bump-sources scan-shift signoff-mutants equiv-rce_pipe-final equiv-pampas_rce-final flat-timing flat-timing-rce_pipe flat-timing-pampas_rce slvt-share synth synth-rce_pipe synth-pampas_rce ways sim xcheck equiv-rce_pipe signoff-bench validate \
   early-rce_pipe early-pampas_rce ci

@@ -15,9 +15,7 @@ module rce_flow_unit
   input  logic [15:0]               length,
   input  logic                      clear,
   input  logic [6:0]                clear_row,
-  input  logic [FLOW_DATA_W-1:0]    staged,
-  input  logic [AGE_W-1:0]          age_threshold,
-  input  logic                      inject_parity,
+  input  logic [FLOW_OP_W-1:0]      op_data,
   output logic                      done,
   output logic [1:0]                done_kind,
   output logic [FLOW_DATA_W-1:0]    entry,
@@ -38,6 +36,8 @@ module rce_flow_unit
   logic [INDEX_W-1:0]       s5_rule_index;
   logic [15:0]              s5_length;
   logic [6:0]               s5_clear_row;
+  logic                     s5_op_clk;
+  logic [FLOW_OP_W-1:0]     s5_op_data;
 
   // S6 register
   logic                     s6_clk;
@@ -51,6 +51,11 @@ module rce_flow_unit
   logic [15:0]              s6_length;
   logic [6:0]               s6_clear_row;
   logic [FLOW_DATA_W-1:0]   s6_entry;
+  logic                     s6_op_clk;
+  logic [FLOW_OP_W-1:0]     s6_op_data;
+  logic [FLOW_DATA_W-1:0]   s6_staged;
+  logic [AGE_W-1:0]         s6_threshold;
+  logic                     s6_inject;
   logic                     s6_perr;
   logic                     s6_from_update;
   logic                     s6_from_writeback1;
@@ -121,6 +126,33 @@ module rce_flow_unit
     s5_length <= length;
     s5_clear_row <= clear_row;
   end
+
+  // carry the operation data of writes and aging
+  rce_clock_gate u_s5_op_gate (
+    .clk       (clk),
+    .enable    (access && (kind == FK_WRITE || kind == FK_AGING)),
+    .scan_en   (scan_en),
+    .gated_clk (s5_op_clk)
+  );
+
+  always_ff @(posedge s5_op_clk) begin
+    s5_op_data <= op_data;
+  end
+
+  rce_clock_gate u_s6_op_gate (
+    .clk       (clk),
+    .enable    (s5_access && (s5_kind == FK_WRITE || s5_kind == FK_AGING)),
+    .scan_en   (scan_en),
+    .gated_clk (s6_op_clk)
+  );
+
+  always_ff @(posedge s6_op_clk) begin
+    s6_op_data <= s5_op_data;
+  end
+
+  assign s6_staged = s6_op_data[FLOW_DATA_W-1:0];
+  assign s6_threshold = s6_op_data[AGE_W-1:0];
+  assign s6_inject = s6_op_data[FLOW_DATA_W];
 
   // read the bank in S5 and write it in S8
   rce_flow_bank u_bank (
@@ -220,14 +252,14 @@ module rce_flow_unit
     end
     aged = newest;
     aged[F_AGE +: AGE_W] = age_next;
-    aged[F_VALID] = age_next < age_threshold;
+    aged[F_VALID] = age_next < s6_threshold;
 
     marked = newest;
     marked[F_BAD] = 1'b1;
 
-    merged = (staged & field_mask) | (newest & ~field_mask);
+    merged = (s6_staged & field_mask) | (newest & ~field_mask);
     if (s6_mask[M_BAD]) begin
-      merged[F_BAD] = staged[F_BAD];
+      merged[F_BAD] = s6_staged[F_BAD];
     end else begin
       merged[F_BAD] = newest_bad || s6_perr;
     end
@@ -300,7 +332,7 @@ module rce_flow_unit
     update_kind <= s6_kind;
     update_flow <= s6_flow;
     update_row <= s6_clear ? s6_clear_row : s6_flow[6:0];
-    update_inject <= s6_kind == FK_WRITE && inject_parity;
+    update_inject <= s6_kind == FK_WRITE && s6_inject;
     update_entry <= updated;
   end
 

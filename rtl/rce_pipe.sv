@@ -146,8 +146,8 @@ module rce_pipe
   logic [TAG_W-1:0]       slot_tag;
   logic [RULE_DATA_W-1:0] staged;
   logic                   age_overrun;
+  logic [AGE_W-1:0]       sweep_threshold;
   logic                   flow_read_ahead;
-  logic                   flow_write_busy;
   logic                   slot_lookup;
 
   logic [FLOW_DATA_W-1:0]   flow_entry;
@@ -155,13 +155,6 @@ module rce_pipe
   logic                     flow_parity_error;
 
   assign flow_read_ahead = control[2].flow_read | control[3].flow_read | control[4].flow_read;
-
-  always_comb begin
-    flow_write_busy = 1'b0;
-    for (int s = 2; s <= 7; s++) begin
-      flow_write_busy |= control[s].flow_write;
-    end
-  end
 
   rce_table_access u_table_access (
     .clk                 (clk),
@@ -186,9 +179,9 @@ module rce_pipe
     .tbl_rsp_data        (tbl_rsp_data),
     .tbl_ready           (tbl_ready),
     .age_interval        (age_interval),
+    .age_threshold       (age_threshold),
     .descriptor          (s1_valid),
     .flow_read_ahead     (flow_read_ahead),
-    .flow_write_busy     (flow_write_busy),
     .ready               (ready),
     .slot_init           (slot_init),
     .slot_init_last      (slot_init_last),
@@ -204,6 +197,7 @@ module rce_pipe
     .slot_mask           (slot_mask),
     .slot_tag            (slot_tag),
     .staged              (staged),
+    .sweep_threshold     (sweep_threshold),
     .age_overrun         (age_overrun),
     .init_done           (control[7].init_last),
     .complete_rule_write (control[7].rule_write),
@@ -318,6 +312,55 @@ module rce_pipe
   end
 
   assign row_bus = RULE_W'(row_bus_q);
+
+  // S2 to S4 flow operation data
+  // A flow write takes its staged fields and the parity injection in its S2
+  // slot, and an aging slot the threshold of its sweep. Both ride with the
+  // operation to the flow unit, so that staging and settings may change
+  // behind it.
+  logic [FLOW_OP_W-1:0] op_data_next;
+  logic [FLOW_OP_W-1:0] op_data2;
+  logic [FLOW_OP_W-1:0] op_data3;
+  logic [FLOW_OP_W-1:0] op_data4;
+  logic                 op_data2_clk;
+  logic                 op_data3_clk;
+  logic                 op_data4_clk;
+
+  assign op_data_next = slot_flow_write ? {inject_flow_parity, staged[FLOW_DATA_W-1:0]}
+                                        : FLOW_OP_W'(sweep_threshold);
+
+  rce_clock_gate u_op_data2_gate (
+    .clk       (clk),
+    .enable    (slot_flow_write | slot_aging),
+    .scan_en   (scan_en),
+    .gated_clk (op_data2_clk)
+  );
+
+  rce_clock_gate u_op_data3_gate (
+    .clk       (clk),
+    .enable    (control[2].flow_write | control[2].aging),
+    .scan_en   (scan_en),
+    .gated_clk (op_data3_clk)
+  );
+
+  rce_clock_gate u_op_data4_gate (
+    .clk       (clk),
+    .enable    (control[3].flow_write | control[3].aging),
+    .scan_en   (scan_en),
+    .gated_clk (op_data4_clk)
+  );
+
+  always_ff @(posedge op_data2_clk) begin
+    op_data2 <= op_data_next;
+  end
+
+  always_ff @(posedge op_data3_clk) begin
+    op_data3 <= op_data2;
+  end
+
+  always_ff @(posedge op_data4_clk) begin
+    op_data4 <= op_data3;
+  end
 
   // S2 way index registers
   logic [WAYS-1:0][5:0] hash_index;
@@ -467,9 +510,7 @@ module rce_pipe
     .length         (length[4]),
     .clear          (control[4].init),
     .clear_row      (row[4]),
-    .staged         (staged[FLOW_DATA_W-1:0]),
-    .age_threshold  (age_threshold),
-    .inject_parity  (inject_flow_parity),
+    .op_data        (op_data4),
     .done           (flow_done),
     .done_kind      (unused_done_kind),
     .entry          (flow_entry),

@@ -96,6 +96,8 @@ package rce_pkg;
   parameter int FLOW_DATA_W = 114;
   parameter int FLOW_PARITY_GROUP = 16;
   parameter int FLOW_PARITY_W = 8;
+  // staged fields and the parity injection of a flow write
+  parameter int FLOW_OP_W = FLOW_DATA_W + 1;
   parameter int F_PARITY = 114;
   parameter int FLOW_USED_W = 122;
   parameter int COUNT_W = 24;

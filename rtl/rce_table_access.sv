@@ -27,13 +27,13 @@ module rce_table_access
   output logic [31:0]              tbl_rsp_data,
   output logic                     tbl_ready,
 
-  // registered setting
+  // registered settings
   input  logic [15:0]              age_interval,
+  input  logic [AGE_W-1:0]         age_threshold,
 
   // slot arbitration for S2
   input  logic                     descriptor,
   input  logic                     flow_read_ahead,
-  input  logic                     flow_write_busy,
   output logic                     ready,
   output logic                     slot_init,
   output logic                     slot_init_last,
@@ -49,6 +49,7 @@ module rce_table_access
   output logic [MASK_W-1:0]        slot_mask,
   output logic [TAG_W-1:0]         slot_tag,
   output logic [RULE_DATA_W-1:0]   staged,
+  output logic [AGE_W-1:0]         sweep_threshold,
   output logic                     age_overrun,
 
   // slot in S8
@@ -108,21 +109,9 @@ module rce_table_access
   end
 
   // staging clear
-  // A flow write reads the staged entry in S7. Hold a clear back until no
-  // flow write is in flight, so that the operation finishes with the data it
-  // was given.
-  logic clear_held;
   logic stage_clear;
 
-  assign stage_clear = !reset_n | ((clear_q | clear_held) & !flow_write_busy);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      clear_held <= 1'b0;
-    end else begin
-      clear_held <= (clear_q | clear_held) & flow_write_busy;
-    end
-  end
+  assign stage_clear = !reset_n | clear_q;
 
   // staging register, one clock gate per beat
   // Bits past RULE_DATA_W-1 are never read and are not kept.
@@ -265,6 +254,8 @@ module rce_table_access
   end
 
   // aging sweep
+  // A sweep keeps the threshold of its start and runs to the last flow, so
+  // that settings cleared by axi_rst_n in mid-sweep leave the flows alone.
   logic                    sweep_running;
   logic [FLOW_INDEX_W-1:0] sweep_flow;
   logic                    sweep_last;
@@ -285,6 +276,12 @@ module rce_table_access
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (interval_end && !sweep_running) begin
+      sweep_threshold <= age_threshold;
+    end
+  end
+
   // slot arbitration in priority order
   // An operation is held back while a flow read is one to three slots ahead,
   // because its completion would land on that read's later beats.
@@ -292,7 +289,7 @@ module rce_table_access
   logic op_eligible;
 
   assign free = !descriptor;
-  assign op_eligible = ready & pending_valid & !clear_q & !clear_held & !flow_read_ahead;
+  assign op_eligible = ready & pending_valid & !clear_q & !flow_read_ahead;
   assign grant_init = free & init_active;
   assign grant_op = free & !init_active & op_eligible;
   assign grant_aging = free & !init_active & !op_eligible & ready & sweep_running;

@@ -1974,6 +1974,12 @@ module pampas_rce_tb;
       for (int p = 0; p < PIPES; p++) begin
         if (model.pipe[p].event_count[ERR_AGE_OVERRUN] == 0) fail($sformatf("bench: no overrun on pipe %0d", p));
       end
+
+      // from a clean start, axi_rst_n alone in the middle of a sweep
+      $display("both resets");
+      both_resets();
+      wait_ready();
+      aging_axi_reset_case();
     endtask
 
     task automatic check_aged(int p, int flow, int slot);
@@ -1999,6 +2005,91 @@ module pampas_rce_tb;
       exact_command(OP_FLOW_WRITE, p, 0, flow, 0, mask, arrival);
       at_free(p, arrival);
       finish_command();
+    endtask
+
+    // ---------------------------------------------------------------- axi_rst_n during an aging sweep
+
+    // Pipe 0's sweep starts SWEEP_INTERVAL x AGE_UNIT cycles after the
+    // AGE_INTERVAL setting reaches the pipe, which is a few cycles after its
+    // handshake, and an idle pipe ages one flow a cycle. axi_rst_n therefore
+    // falls about SWEEP_RESET_FLOW cycles into the sweep, with the sweep well
+    // past flow 120 and short of flow 300. The timing is a cycle count from
+    // the handshake alone; the bench looks at no signal inside the block.
+    // (Watched once from outside the bench: pipe 0's first aging operation
+    // came 1,028 cycles after the handshake, and the register file's reset
+    // values reached the pipe with the sweep at flow 202.)
+    localparam int SWEEP_INTERVAL = 16;
+    localparam int SWEEP_RESET_FLOW = 200;
+    localparam int SWEEP_MARGIN = 64;
+
+    // a flow read whose entry the bench judges itself: CMD_STATUS goes past the
+    // model, RDATA does not
+    task automatic read_flow_raw(input int p, input int flow, output logic [2:0] result, output logic [127:0] entry);
+      logic [31:0] word;
+      logic [1:0] response;
+      command(OP_FLOW_READ, p, 0, flow);
+      wait_command(result);
+      entry = '0;
+      for (int k = 0; k < 4; k++) begin
+        raw_read(A_RDATA + 16'(4 * k), word, response);
+        if (response !== RESP_OKAY) fail($sformatf("read of RDATA[%0d] answered %0d", k, response));
+        entry[32 * k +: 32] = word;
+      end
+    endtask
+
+    // axi_rst_n alone while pipe 0 sweeps its flows. The register file returns
+    // to its reset values while the tables go on, so every flow keeps valid and
+    // its path, with the age it had before the sweep or one more, and no error
+    // is logged. Wants the core ready, the register file at its reset values,
+    // no sweep running and pipe 0 idle.
+    task automatic aging_axi_reset_case();
+      int flows [4];
+      logic [FLOW_DATA_W-1:0] fields;
+      logic [FLOW_DATA_W-1:0] seen;
+      logic [FLOW_DATA_W-1:0] age_mask;
+      logic [127:0] entry;
+      logic [2:0] result;
+      int handshake;
+      int sweep_start;
+      flows = '{10, 300, 400, 500};
+      fields = flow_fields(1, 0, 24'hA9E5A0, 8'h5A, 11, 22, 0, 33);
+      age_mask = '0;
+      age_mask[F_AGE +: AGE_W] = '1;
+      $display("axi_rst_n alone during an aging sweep of pipe 0");
+      reg_write(A_IRQ_ENABLE, 32'hFF);
+      for (int i = 0; i < 4; i++) write_flow(0, flows[i], 6'b111111, fields);
+      for (int i = 0; i < 4; i++) read_flow(0, flows[i]);
+      set_register(A_AGE_THRESHOLD, 200);
+      reg_write(A_AGE_INTERVAL, SWEEP_INTERVAL);
+      handshake = last_handshake;
+      sweep_start = handshake + SWEEP_INTERVAL * AGE_UNIT;
+      $display("  AGE_INTERVAL %0d written in cycle %0d, sweep from about cycle %0d", SWEEP_INTERVAL, handshake, sweep_start);
+      wait_until(sweep_start + SWEEP_RESET_FLOW);
+      axi_reset();
+      $display("  axi_rst_n low from cycle %0d to %0d, near flow %0d of the sweep", axi_reset_cycle, axi_release_cycle,
+        axi_reset_cycle - sweep_start);
+      // axi_rst_n cleared IRQ_ENABLE: enable it again so that an error flag shows
+      reg_write(A_IRQ_ENABLE, 32'hFF);
+      wait_until(sweep_start + FLOWS + SWEEP_MARGIN);
+      for (int i = 0; i < 4; i++) begin
+        read_flow_raw(0, flows[i], result, entry);
+        seen = entry[FLOW_DATA_W-1:0];
+        $display("  flow %0d: valid %0b age %0d path %h", flows[i], seen[F_VALID], seen[F_AGE +: AGE_W], seen[F_PATH +: 24]);
+        check_total++;
+        if (result !== CR_DONE || !seen[F_VALID] || seen[F_AGE +: AGE_W] > 1 || (seen & ~age_mask) !== (fields & ~age_mask)
+            || entry[F_PARITY +: FLOW_PARITY_W] !== flow_parity(seen) || entry[127:FLOW_USED_W] !== '0)
+          fail($sformatf("pipe 0 flow %0d after axi_rst_n during its sweep: result %0d, entry %h, expected valid with age 0 or 1 and the rest of %h",
+            flows[i], result, entry, fields));
+        // the model does not age: it takes what was read
+        model.pipe[0].flow_entry[flows[i]] = seen;
+      end
+      check_errors();
+      reg_write(A_IRQ_ENABLE, 32'h0);
+    endtask
+
+    task automatic test_aging_axi_reset();
+      start_resets();
+      aging_axi_reset_case();
     endtask
 
     // ---------------------------------------------------------------- errors
@@ -2955,6 +3046,120 @@ module pampas_rce_tb;
         else
           $display("  pipe %0d: writes with axi_rst_n from offset %0d on finish", p, first_written);
       end
+
+      // a flow write keeps the entry staged for it when the next one is staged
+      // one and four cycles after its slot
+      write_staging_case(7, 9'h0C7, 1, 4, 3);
+      check_errors();
+    endtask
+
+    // ---------------------------------------------------------------- flow write staging
+
+    // A flow write takes the staged entry in its slot: the pipe reads the
+    // staging register in S2, so a beat that reaches the pipe after the slot
+    // never reaches the entry. At the top a STAGE write is refused while a
+    // command is busy, so the write is made late: pipe p is held full, against
+    // the ingress contract, until its flow write of entry A has timed out;
+    // software then stages entry B (beats 0 to 3 in turn, eight cycles apart),
+    // and the pipe frees one slot offset cycles from the handshake of B's
+    // beat 0. The flow must then hold exactly A.
+    //
+    // A beat and an operation cross to the pipe over the same table bus, so a
+    // beat accepted in cycle h is in the staging register from the S2 of the
+    // slot h + reach[p] on, reach[p] being the learned reach of a command
+    // (learn_reach). A slot at offset reach[p] - k is therefore k cycles ahead
+    // of beat 0 in the pipe, and for k >= 1 ahead of every beat of B (the later
+    // beats come eight cycles apart). The trials take k from 1 to 5, the
+    // cycles after the slot's S2 in which the staging register changes; k = 6
+    // and 7 are controls that hold A on either reading of the slot. The reach
+    // is a learned count, and the trials rest on a beat being no faster than an
+    // operation over the same bus; at k = 0 the slot would rightly take beat 0.
+    localparam int STAGING_K_LOW = 1;
+    localparam int STAGING_K_HIGH = 7;
+
+    function automatic logic [FLOW_DATA_W-1:0] staging_entry(bit second, int k);
+      if (!second) return flow_fields(1, 0, 24'hA0A000 + 24'(k), 8'hA1, 16'hA2A2, 24'hA3A3A3, 8'hA4, 32'hA5A5A5A5);
+      return flow_fields(1, 0, 24'hB0B000 + 24'(k), 8'hB1, 16'hB2B2, 24'hB3B3B3, 8'hB4, 32'hB5B5B5B5);
+    endfunction
+
+    // one trial with the slot k cycles ahead of B's beat 0 in the pipe
+    task automatic write_staging_trial(input int p, input int flow, input int k);
+      logic [FLOW_DATA_W-1:0] a;
+      logic [FLOW_DATA_W-1:0] b;
+      logic [FLOW_DATA_W-1:0] seen;
+      logic [127:0] b_word;
+      logic [127:0] seen_word;
+      logic [127:0] entry;
+      logic [3:0] from_b;
+      logic [2:0] result;
+      int offset;
+      int arrival;
+      int start;
+      int delay;
+      int slot;
+      int handshake [4];
+      a = staging_entry(0, k);
+      b = staging_entry(1, k);
+      b_word = {14'd0, b};
+      offset = reach[p] - k;
+
+      // the flow write of A times out behind the full pipe
+      stage_flow(a);
+      script_clear(p);
+      exact_command(OP_FLOW_WRITE, p, 0, flow, 0, 6'b111111, arrival);
+      wait_command(result, TIMEOUT_CYCLES + 400);
+      if (result !== CR_TIMEOUT) fail($sformatf("pipe %0d's flow write ended with %0d, expected a timeout", p, result));
+
+      // cycles from an aligned start to a write's handshake
+      axi_align();
+      start = cycle;
+      reg_write(A_IRQ_ENABLE, {24'd0, model.irq_enable});
+      delay = last_handshake - start;
+
+      // stage B, with one free slot offset cycles from the handshake of its beat 0
+      axi_align();
+      start = cycle + 30;
+      slot = start + delay + offset;
+      at(p, slot, 0);
+      wait_until(start);
+      if (axi_clk !== 1'b0) fail("bench: staging trial not aligned");
+      for (int beat = 0; beat < 4; beat++) begin
+        reg_write(A_STAGE + 16'(4 * beat), b_word[32 * beat +: 32]);
+        handshake[beat] = last_handshake;
+      end
+      if (handshake[0] != start + delay) fail($sformatf("bench: STAGE handshake %0d, planned %0d", handshake[0] - start, delay));
+
+      // let the pipe go and read the flow past the model
+      wait_until(slot + 12);
+      script_clear(p);
+      fill_until[p] = 0;
+      run(20);
+      read_flow_raw(p, flow, result, entry);
+      seen = entry[FLOW_DATA_W-1:0];
+      seen_word = {14'd0, seen};
+      for (int beat = 0; beat < 4; beat++) from_b[beat] = seen_word[32 * beat +: 32] === b_word[32 * beat +: 32];
+      $display("  pipe %0d, k %0d: free slot in cycle %0d, B's beats accepted in cycles %0d %0d %0d %0d; beats from B %b", p, k,
+        slot, handshake[0], handshake[1], handshake[2], handshake[3], from_b);
+      check_total++;
+      if (result !== CR_DONE || seen !== a)
+        fail($sformatf("pipe %0d flow %0d written with A, B's beat 0 staged %0d cycles after the slot: result %0d, entry %h, expected A %h (B %h, beats from B %b)",
+          p, flow, k, result, seen, a, b, from_b));
+      // the model took the staged entry of its own slot: it takes what was read
+      model.pipe[p].flow_entry[flow] = seen;
+    endtask
+
+    // the trials of one pipe, B's beat 0 in the staging register k cycles after the slot
+    task automatic write_staging_case(int p, int flow, int k_low, int k_high, int k_step = 1);
+      $display("flow writes on pipe %0d made late behind a full pipe, entry B staged %0d to %0d cycles after the slot", p, k_low,
+        k_high);
+      if (reach[p] == 0) learn_reach(p);
+      for (int k = k_low; k <= k_high; k += k_step) write_staging_trial(p, flow, k);
+    endtask
+
+    task automatic test_write_staging();
+      start_resets();
+      all_modes(MODE_SCRIPT);
+      write_staging_case(0, 9'h0C7, STAGING_K_LOW, STAGING_K_HIGH);
       check_errors();
     endtask
 
@@ -2994,8 +3199,9 @@ module pampas_rce_tb;
       $display("AGE_INTERVAL of one unit for 66 cycles");
       interval_window(66);
       run(700);
-      // the sweep has passed each pipe's flow once
+      // the sweep has passed each pipe's flow once, with the threshold of its start
       for (int p = 0; p < PIPES; p++) begin
+        model.pipe[p].sweep_threshold = model.age_threshold;
         model.pipe[p].age_flow(cycle, flow);
         read_flow(p, flow);
       end
@@ -3312,6 +3518,8 @@ module pampas_rce_tb;
         "age_unit": test_age_unit();
         "late_completion": test_late_completion();
         "late_same_pipe": test_late_same_pipe();
+        "aging_axi_reset": test_aging_axi_reset();
+        "write_staging": test_write_staging();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -204,6 +204,7 @@ package rce_model_pkg;
     int ambiguous;
     int sweep_left;
     int sweep_flow;
+    logic [7:0] sweep_threshold;
     int last_sweep_slot;
 
     // error collection of this pipe
@@ -250,6 +251,7 @@ package rce_model_pkg;
       ambiguous = 0;
       sweep_left = 0;
       sweep_flow = 0;
+      sweep_threshold = 0;
       last_sweep_slot = -NEVER;
       flags = '0;
       count = 0;
@@ -321,6 +323,7 @@ package rce_model_pkg;
       c.ambiguous = ambiguous;
       c.sweep_left = sweep_left;
       c.sweep_flow = sweep_flow;
+      c.sweep_threshold = sweep_threshold;
       c.last_sweep_slot = last_sweep_slot;
       c.flags = flags;
       c.count = count;
@@ -437,6 +440,7 @@ package rce_model_pkg;
         end else begin
           sweep_left = FLOWS;
           sweep_flow = 0;
+          sweep_threshold = threshold;
         end
         next_end += period;
       end
@@ -622,7 +626,7 @@ package rce_model_pkg;
         age = flow[F_AGE +: AGE_W];
         if (age != 8'hFF) age++;
         flow[F_AGE +: AGE_W] = age;
-        if (age >= threshold) flow[F_VALID] = 1'b0;
+        if (age >= sweep_threshold) flow[F_VALID] = 1'b0;
         flow_entry[f] = flow;
         write_back(m, f, 0);
       end
