@@ -187,12 +187,16 @@ same parasitics are given once for each corner.
 Late table completions
 ----------------------
 
-A table command ends with timeout only when the sender breaks the ingress
-contract and keeps a pipe full for 1,024 ``clk`` cycles. The timed-out
-operation stays pending in that pipe and is performed in the pipe's next
-free slot, however late that is, unless a later command to the same pipe
-replaces it. A timed-out write can therefore still land, so read the entry
-back before you rely on it.
+A table command ends with timeout when the sender breaks the ingress contract
+and keeps a pipe full for 1,024 ``clk`` cycles, or when a late completion of
+such a pipe meets the awaited beat of a command to a farther pipe, whose
+traffic is legal (specification, Tags). An operation timed out behind a full
+pipe stays pending there and is performed in the pipe's next free slot,
+however late that is, unless a later command to the same pipe replaces it. A
+timed-out write can therefore still land. It takes the staged entry as it
+stands in its slot, which may already hold beats staged after the timeout,
+so send another command to that pipe (a flow read, for example) before you
+stage again, and read the entry back before you rely on it.
 
 The sequencer drops the late completion whatever the tags in ``CMD_STATUS``
 show, and the bench tests ``late_completion`` and ``late_same_pipe`` (``make

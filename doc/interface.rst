@@ -311,17 +311,17 @@ register returns 0 with OKAY. Unused bits read 0.
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``miss_punt``, [1] ``inject_rule_parity``, [2] ``inject_flow_parity``
+     - [0] ``miss_punt``, [1] ``inject_rule_parity``, [2] ``inject_flow_parity``; while ``inject_rule_parity`` is set each rule write stores parity bit 373 inverted, and while ``inject_flow_parity`` is set each flow write command stores parity bit 114 inverted (lookups and aging store good parity); an operation within three slots after such a flow write takes the forwarded entry and sees no failure
    * - 0x000C
      - ``AGE_INTERVAL``
      - RW
      - 0
-     - [15:0] aging interval in units of 64 ``clk`` cycles; 0 stops aging
+     - [15:0] aging interval in units of 64 ``clk`` cycles; 0 starts no sweep, and a sweep that is running goes on to flow 511
    * - 0x0010
      - ``AGE_THRESHOLD``
      - RW
      - 0
-     - [7:0] age at which a flow is invalidated
+     - [7:0] age at which a flow is invalidated, taken by each sweep when it starts
    * - 0x0014
      - ``IRQ_ENABLE``
      - RW
@@ -402,7 +402,8 @@ and the row is below 64 for a rule operation. Otherwise it answers SLVERR and
 nothing starts. An accepted command sets ``busy``, takes the next tag (the tag
 counts 1, 2 and so on from ``axi_rst_n``, modulo 16, and carries on across
 ``rst_n`` alone) and ends with one of these results. The result field keeps
-the last command's result while a new command is busy. This tag only numbers
+the last command's result while a new command is busy. ``rst_n`` alone,
+with no command busy, leaves the result and the tag as they are. This tag only numbers
 commands for software. The operation on the table bus carries a tag chosen
 by the sequencer from the pipe number, as the specification's table access
 section describes.
@@ -417,7 +418,7 @@ section describes.
    * - 1
      - done
    * - 2
-     - done, with a data error: the row or entry read failed its parity check or is marked bad
+     - done, with a data error: a read command's row or entry failed its parity check or is marked bad (writes end with result 1)
    * - 3
      - timeout: no completion reached the sequencer within 1,024 ``clk`` cycles of sending the operation
    * - 4
@@ -562,7 +563,7 @@ update of every earlier operation on the same flow, at any distance.
      - bad set, other fields kept
    * -
      - valid, not bad
-     - age + 1 (saturating at 255); valid cleared when the new age is at least ``AGE_THRESHOLD``
+     - age + 1 (saturating at 255); valid cleared when the new age is at least the threshold that the sweep took at its start
    * -
      - otherwise
      - unchanged
@@ -574,8 +575,9 @@ update of every earlier operation on the same flow, at any distance.
      - unchanged
 
 A flow whose entry is bad keeps punting its packets until software rewrites
-the bad field with a flow write. With ``AGE_THRESHOLD`` at 0 the first aging
-operation invalidates every valid flow, and an age of 255 always does.
+the bad field with a flow write. A sweep that starts with ``AGE_THRESHOLD`` at
+0 invalidates every valid flow, and an age of 255 always does, so write
+``AGE_THRESHOLD`` before ``AGE_INTERVAL``, also after ``axi_rst_n``.
 
 Errors
 ~~~~~~
@@ -591,7 +593,7 @@ Errors
      - a lookup read a row that failed its parity check
    * - 1
      - multiple hit
-     - a lookup hit in more than one way
+     - a lookup hit in more than one way; a lookup whose row fails its parity check in any way raises only the rule parity event
    * - 2
      - flow parity
      - an operation read a flow entry that failed its parity check
@@ -702,7 +704,7 @@ edge of ``clk`` and its inputs are taken on the next one.
      - in
      - 1
      - east
-     - drop the pending table operation and clear the staged entry
+     - drop the pending table operation and clear the staged entry; an operation presented in the clear's cycle or the cycle before is dropped and one presented in the cycle after is kept; beats presented up to the clear's cycle are cleared; an operation that has taken its slot finishes with the staged entry of its slot
    * - ``tbl_beat_valid``, ``tbl_beat_index[3:0]``, ``tbl_beat_data[31:0]``
      - in
      -
@@ -712,7 +714,7 @@ edge of ``clk`` and its inputs are taken on the next one.
      - in
      -
      - east
-     - a table operation for this pipe; a new one replaces one still pending
+     - a table operation for this pipe; a new one replaces one still pending; it takes the next free slot, but none of the three slots after a flow read's slot
    * - ``tbl_rsp_valid``, ``tbl_rsp_tag[3:0]``, ``tbl_rsp_beat[1:0]``, ``tbl_rsp_last``, ``tbl_rsp_error``, ``tbl_rsp_data[31:0]``
      - out
      -
@@ -733,3 +735,9 @@ edge of ``clk`` and its inputs are taken on the next one.
      - 5
      - east
      - one-cycle error events, one bit a class
+
+With ``rst_n`` first sampled low at the edge that ends cycle c, ``out_valid``,
+``out_result``, ``tbl_rsp_valid``, ``tbl_ready`` and ``err_event`` are
+cleared at the edge that ends cycle c + 1, so results due in c + 1 still
+leave. With ``rst_n`` first sampled high at the edge that ends cycle r, the
+descriptor of cycle r gets no result and each one from cycle r + 1 does.

@@ -89,7 +89,7 @@ the register at its end.
      - descriptor captured at the west edge; contract check
    * - S2
      - pipe
-     - way indexes hashed; slot given to the descriptor or a table operation; row bus and index registers loaded
+     - way indexes hashed; slot given to the descriptor or a table operation; row bus and index registers loaded; a flow write's staged fields or an aging slot's threshold registered to go with it to S7
    * - S3
      - pipe
      - rule macros sample the index (read, or write of the row bus); each way's key register takes the key on the same edge
@@ -218,8 +218,10 @@ is always at least four slots behind it. An aging operation that leaves its
 entry unchanged writes nothing and is not forwarded, so a later operation
 still reads the bank and sees a parity fault there.
 
-An entry that fails its parity check is written back with its bad bit set.
-The bit is covered by the fresh parity, so the fault stays visible, and every
+A lookup or an aging operation writes an entry that fails its parity check
+back with its bad bit set, and a flow write does so unless its mask bit 5 is
+set. A flow read leaves the entry as stored and ends with a data error. The
+bit is covered by the fresh parity, so the fault stays visible, and every
 packet of the flow punts until software rewrites the bit. Forwarded entries
 carry the bit with them.
 
@@ -242,15 +244,20 @@ register over the table bus. A command then names the operation, pipe, way,
 row or flow, beat and field mask. The sequencer on ``clk`` sends it to the
 pipe with a 4-bit tag and waits for the pipe's completion beats with that
 tag. The pipe keeps one pending operation and performs it in its next free
-slot, reading the staging register in S2, so a write is atomic. A rule read
+slot, reading the staging register and the parity injection setting in S2,
+so a write is atomic. The three slots that follow a flow read's slot take
+no operation, so that its completion cannot meet the read's beats 1 to 3
+(aging can use them). A rule read
 returns one 32-bit beat per operation through the way's beat multiplexer,
 which serves because no other agent writes rules. A flow read captures the
 newest entry in S7 and returns it in four beats.
 
 No AXI response waits on a table operation. Software polls ``CMD_STATUS``. A
 command that gets no completion within 1,024 ``clk`` cycles ends with a
-timeout. This happens only while the sender breaks the ingress contract and
-keeps the pipe full. The operation then stays pending in the pipe and is
+timeout. This happens while the sender breaks the ingress contract and
+keeps the pipe full, or when a late completion of such a pipe meets the
+awaited beat of a command to a farther pipe, whose traffic is legal (see
+Tags). An operation timed out behind a full pipe stays pending there and is
 performed in its next free slot, however late, unless a later operation to
 the same pipe replaces it first. A late completion never ends a later
 command.
@@ -302,7 +309,10 @@ Aging advances the age of each flow once per interval. An interval of
 ``AGE_INTERVAL`` x 64 cycles starts a sweep of 512 aging operations (flows 0
 to 511, one per free slot at the lowest priority). An aging operation raises
 the age of a valid, good flow by one and invalidates the flow when the new
-age reaches ``AGE_THRESHOLD``. A lookup sets the age to zero. An interval
+age reaches the threshold of its sweep. A sweep takes ``AGE_THRESHOLD`` when
+it starts and keeps it up to flow 511, also when ``AGE_INTERVAL`` or
+``AGE_THRESHOLD`` changes meanwhile (``axi_rst_n`` alone sets both to 0). A
+lookup sets the age to zero. An interval
 that ends while a sweep is still running is counted as an aging overrun and
 starts no sweep. At a full descriptor load a sweep takes 3,072 cycles, so an
 interval of 48 units or less always overruns.
