@@ -20,11 +20,11 @@ height at the same width.
      - top outline (um)
      - height over width
    * - base
-     - 362.16 x 1,271.712
-     - 3.51
+     - 362.16 x 1,280.352
+     - 3.54
    * - narrow
-     - 362.16 x 1,220.832
-     - 3.37
+     - 362.16 x 1,229.136
+     - 3.39
 
 The west, east and south pins of the top keep exactly the same name, layer,
 shape and coordinates in both revisions, and neither revision has a pin on

@@ -438,11 +438,11 @@ Sizes
      - 2,296
      - 7 x 328
    * - partition outline
-     - 335.664 x 146.88 um, narrow 335.664 x 141.21 um
+     - 335.664 x 147.96 um, narrow 335.664 x 142.29 um
      - width from the way columns, the flow bank and an east margin, height from the macros and synthesized cells at 56% (narrow the rows that fit in the narrow top, 58.2%), see Floorplan, clock and power
    * - top outline
-     - 362.16 x 1,271.712 um, narrow 362.16 x 1,220.832 um
-     - eight partitions, seven channels of 8.016 um (narrow 7.014 um), a 36 um south strip, 12.096 um and 10.08 um columns and 2.16 um margins, narrow at 0.96 of the base height
+     - 362.16 x 1,280.352 um, narrow 362.16 x 1,229.136 um
+     - eight partitions, seven channels of 8.04 um (narrow 7.038 um), a 36 um south strip, 12.096 um and 10.08 um columns and 2.16 um margins, narrow at 0.96 of the base height
    * - latency
      - 10 cycles
      - T0, S1 to S8, T9
@@ -464,9 +464,9 @@ north inside a fixed frame: a 2.16 um margin, a 12.096 um retiming column on
 the west, a 10.08 um column on the east and a 36 um control strip at the
 south. The channels between partitions are at least 8 um (7 um in the narrow
 outline) and at most 10 um. The partition's area is set by its macros and
-3,574.4 um2 of synthesized cells at the starting utilization of 56% (58%
+3,765.7 um2 of synthesized cells at the starting utilization of 56% (58%
 narrow). At that area a top of 3.5 to 1 needs partitions about 336 um wide
-and 147 um tall, so the width is built up from the partition's columns and
+and 148 um tall, so the width is built up from the partition's columns and
 the height follows from the utilization.
 
 .. list-table::
@@ -487,14 +487,14 @@ the height follows from the utilization.
    * - partition width, rounded up to the 0.432 um block grid
      - 335.664
 
-The base partition is 146.88 um tall, the fewest 0.27 um rows that hold its
+The base partition is 147.96 um tall, the fewest 0.27 um rows that hold its
 cells and macros at 56%. Each partition origin is kept on the 0.048 um track
-grid of M4 and M5, which makes the channels 8.016 um and the top
-362.16 x 1,271.712 um (3.51 to 1). The partition takes 49,302 um2 of its
-50,300 um2 limit and the top 460,563 um2 of 471,000 um2. The narrow top keeps
+grid of M4 and M5, which makes the channels 8.04 um and the top
+362.16 x 1,280.352 um (3.54 to 1). The partition takes 49,665 um2 of its
+50,300 um2 limit and the top 463,692 um2 of 471,000 um2. The narrow top keeps
 the width and gives up the north 4% of the base height, which leaves
-1,220.832 um (3.37 to 1). Its partitions take the rows that fit below that
-line with channels of at least 7 um. They are 141.21 um tall with 7.014 um
+1,229.136 um (3.39 to 1). Its partitions take the rows that fit below that
+line with channels of at least 7 um. They are 142.29 um tall with 7.038 um
 channels and start at 58.2%, against 56.0% in the base.
 
 Two other way pitches were weighed. At the earlier pitch of 44.064 um the

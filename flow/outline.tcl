@@ -9,9 +9,9 @@ namespace eval outline {
   variable block_grid_x 0.432
 
   # Standard-cell area of the synthesized rce_pipe by the cells' LEF sizes,
-  # macros left out, um2. Set it again from each new synthesis until the RTL
-  # is frozen; the floorplan check compares it with the netlist.
-  variable pipe_cell_area 3574.4
+  # macros left out, um2. Set it again from each new synthesis of the RTL;
+  # the floorplan check compares it with the netlist.
+  variable pipe_cell_area 3765.7
 
   # macros of one pipe
   variable rule_macro {33.25 46.8}

@@ -22,11 +22,11 @@ keep = ["logic", "pins"]
 # Narrow outline: the base's width, 0.96 of its height
 [[goal]]
 figure = "die_height_um"
-max = 1220.832
+max = 1229.136
 
 [[goal]]
 figure = "die_area_um2"
-max = 442200
+max = 445200
 
 # resets, registered once behind their pins
 [[timing.port]]

@@ -17,11 +17,11 @@ keep = ["logic"]
 # Narrow outline, the partition at 58% starting utilization
 [[goal]]
 figure = "die_height_um"
-max = 141.21
+max = 142.29
 
 [[goal]]
 figure = "die_area_um2"
-max = 47400
+max = 47762
 
 # Partition budgets. Every port is registered next to its pin on both sides
 # of the boundary, so each side gets half the period.
