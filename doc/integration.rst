@@ -158,6 +158,17 @@ Hand-off views
 ``build/handoff/base/<level>`` and ``build/handoff/narrow/<level>``, with a
 ``SHA256SUMS`` list of every file.
 
+The views written from the layouts of commit ``ff8630e`` have the earlier,
+lower outline (base top 362.16 x 1,271.712 um, narrow 362.16 x
+1,220.832 um, with the pins placed for it) and the two table state defects that the specification's table access and aging sections now
+rule out. In those views ``axi_rst_n`` alone during an aging sweep
+invalidates every valid flow that the rest of the sweep visits, and a late
+flow write takes beats staged in the five cycles after its slot. If you use
+them, write ``AGE_INTERVAL`` to 0 and wait 3,072 ``clk`` cycles before you
+assert ``axi_rst_n`` alone, and follow the advice on timed-out writes under
+Late table completions. Views of the mended design are written once it is
+signed off.
+
 .. list-table::
    :header-rows: 1
 

@@ -474,6 +474,46 @@ them empty.
      - 0
      - 5,696 / 5,468
      - `Sign-off of both revisions by make signoff from a clean checkout of ff8630e <signoff_ff8630e.rst>`_
+   * - mended table access, ``make signoff`` from a clean checkout of ``9ad455d``, partitions and their release runs
+     - ``rce_pipe``
+     - SIGNOFF PASS (28 and 29 checks; release 29 and 30)
+     - +53.5 / +58.5
+     - 0
+     - +7.7 / +5.0
+     - 0
+     - 0
+     - 5,084 / 5,184
+     - `Table state mends and the layouts that they need <table_state_mends.rst>`_
+   * - the same run, tops; own checks: base top flat hold -9.4 ps at the egress ports, floorplan check failed
+     - ``pampas_rce``
+     - SIGNOFF PASS (29 and 30 checks)
+     - +19.9 / +30.4
+     - 0
+     - +6.9 / +9.4
+     - 0
+     - 0
+     - 5,694 / 5,492
+     - `Table state mends and the layouts that they need <table_state_mends.rst>`_
+   * - outline from the mended netlist, both tops' egress and scan_en lines, ECO without clock inverters (development build of ``3561725``), partitions
+     - ``rce_pipe``
+     - GDS; flat timing 13 of 13
+     - +39.1 / +36.1
+     - 0
+     - +7.7 / +7.6
+     - 0
+     - 0
+     - 5,129 / 5,125
+     - `Table state mends and the layouts that they need <table_state_mends.rst>`_
+   * - the same build, tops
+     - ``pampas_rce``
+     - GDS; flat timing 38 of 38
+     - +27.4 / +27.1
+     - 0
+     - +7.0 / +5.1
+     - 0
+     - 0
+     - 5,885 / 5,539
+     - `Table state mends and the layouts that they need <table_state_mends.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic
