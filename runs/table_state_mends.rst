@@ -177,8 +177,14 @@ The floorplan check passes (outline area 3,765.7 um2 against 3,765.7;
 starting utilization 55.97% and 58.20%), and so do the pin comparison of
 the two tops and the tops' flat timing in all 38 checks each.
 
+The test command (``make ci``) on a clean checkout of ``b232593``, with an
+empty build folder and an empty home, built the same four GDS, byte for
+byte (SHA-256 ``ac257301...``, ``91c2d415...``, ``ed582196...`` and
+``3d04d89b...`` for the base and narrow partition and the base and narrow
+top), and passed 30 of 30 steps in 26 minutes, among them the scan shift of
+the base's chains, the clock reports, equivalence of all four final
+netlists with the RTL, the pin comparison and ``make table-state``.
+
 Open: one ``make signoff`` from a clean checkout of the final commit, with
 the project's own checks on the same layouts, the hand-off views built from
-it and the release runs. Not run on these layouts: ``signoff``, the scan
-shift simulation and the clock reports (the clean-checkout run of the test
-command builds the same layouts and runs them).
+it and the release runs. ``signoff`` did not run on these layouts.
