@@ -134,10 +134,17 @@ late-completion:
 # Table state that must survive: the flows of a sweep that axi_rst_n alone
 # interrupts, and a late flow write's entry when the next one is staged in
 # the cycles after its slot. Sign-off's bench holds twelve runs, so each case
-# runs alone here, and aging and clear_writes call it too.
+# runs alone here, and aging and clear_writes call it too. The partition's
+# own bench drives its table port directly, so that every staged beat, flow
+# writes in consecutive slots, tbl_clear and parity injection can change in
+# the cycles around a write's slot.
+PIPE_BENCH_FILES := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+  $(RTL_FILES) tb/rce_pipe_table_tb.sv
+
 table-state:
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=aging_axi_reset,$(SIM_DIR)/aging_axi_reset.log)
 	$(call simulate,pampas_rce_tb,$(BENCH_FILES),+test=write_staging,$(SIM_DIR)/write_staging.log)
+	$(call simulate,rce_pipe_table_tb,$(PIPE_BENCH_FILES),+test=all,$(SIM_DIR)/rce_pipe_table_tb.log)
 
 # four-state reset check
 xcheck:

@@ -42,6 +42,24 @@ and the injection bits' reset value of 0 stores good parity.
    * - ``aging`` and ``clear_writes`` with the same cases inside
      - 3 and 2 errors
      - pass
+   * - partition table bench ``rce_pipe_table_tb``, ``staged_beats``: each of beats 0 to 15 changed from 2 cycles before to 6 after a flow write's slot
+     - 119 errors: changes up to 3 cycles after the slot reach the entry
+     - pass
+   * - the same bench, ``back_to_back``: flow writes in consecutive slots, and a write behind a flow read
+     - 41 errors
+     - pass
+   * - the same bench, ``clear_in_flight``: ``tbl_clear`` from one cycle before to eight after a flow write is presented
+     - 15 errors (the dropped operations pass)
+     - pass
+   * - the same bench, ``parity_inject``: ``inject_flow_parity`` changed from 1 cycle before to 6 after the slot
+     - 24 errors: changes up to 4 cycles after the slot reach the entry
+     - pass
+
+The partition's table bench was added after the sign-off below. It drives
+one ``rce_pipe`` at its table port, where every beat can change in any
+cycle, whereas the top reaches the staging register through the sequencer,
+so that only beat 0 of the next entry lands within five cycles of a slot.
+``make table-state`` runs all four cases in 7,000 cycles.
 
 The reference model now ages with the threshold of the sweep's start. On
 the RTL of 9ad455d all twelve runs of the bench, ``late_same_pipe``, both
