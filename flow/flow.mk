@@ -70,6 +70,9 @@ $(eval $(call stamp_rule,$(FLOW_STAMPS),floorplan-pampas_rce,$(TOP_FLOORPLAN_SCR
 $(eval $(call stamp_rule,$(FLOW_STAMPS),place,$(PLACE_SCRIPTS)))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),report-place,$(FLOW_DIR)/report_place.tcl))
 $(eval $(call stamp_rule,$(FLOW_STAMPS),cts,$(CTS_SCRIPTS)))
+# Only the top names a hook after global routing
+$(eval $(call stamp_rule,$(FLOW_STAMPS),grt-rce_pipe,$(FLOW_DIR)/rce_pipe/config.mk))
+$(eval $(call stamp_rule,$(FLOW_STAMPS),grt-pampas_rce,$(FLOW_DIR)/grt_port_buffers.tcl $(FLOW_DIR)/port_buffers.tcl))
 # The final stage reads the hook only where a level's configuration names it,
 # so each level has its own stamp: a change to the top's hook leaves the
 # partition's GDS, which its own sign-off run judged, as it is.
@@ -140,7 +143,7 @@ $(call flow_results,$(1),$(2))/4_cts.odb: $(call flow_results,$(1),$(2))/3_place
 	@echo "flow: $(1) $(2): clock tree"
 	$(call flow_make,$(1),$(2),$(3)) do-cts
 
-$(call flow_results,$(1),$(2))/5_1_grt.odb: $(call flow_results,$(1),$(2))/4_cts.odb
+$(call flow_results,$(1),$(2))/5_1_grt.odb: $(call flow_results,$(1),$(2))/4_cts.odb $(call flow_stamp,grt-$(1))
 	@echo "flow: $(1) $(2): global route"
 	$(call flow_make,$(1),$(2),$(3)) do-5_1_grt
 

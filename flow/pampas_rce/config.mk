@@ -101,6 +101,10 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 PIPE_GDS ?= $(PROJECT_HOME)/build/rce_pipe/results/asap7/rce_pipe/$(OUTLINE)/6_final.gds
 export ADDITIONAL_GDS = $(PIPE_GDS)
 
+# Buffers on the input ports again after the repair that follows global
+# routing, which can take a port's buffer away (grt_port_buffers.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_port_buffers.tcl
+
 # Hold repair on the routed database in sign-off's view, ahead of the final
 # stage (eco_route_hold.tcl): every endpoint under this hold slack at either
 # corner. The tree's repair works on estimated clock wires, and once routed a
