@@ -719,7 +719,7 @@ edge of ``clk`` and its inputs are taken on the next one.
      - out
      -
      - east
-     - completion beats: one for a rule write, rule read or flow write, four for a flow read (beats 0 to 3); ``tbl_rsp_last`` marks the last beat, so it is set on the only beat of a single-beat completion and on beat 3 of a flow read
+     - completion beats: one for a rule write, rule read or flow write, four for a flow read (beats 0 to 3); ``tbl_rsp_last`` marks the last beat, so it is set on the only beat of a single-beat completion and on beat 3 of a flow read; ``tbl_rsp_error`` of a read that found a parity error is set on every beat of its completion
    * - ``tbl_ready``
      - out
      - 1

@@ -127,6 +127,7 @@ module rce_pipe_table_tb;
   int                next_tag;
   logic [FLOW_W-1:0] rsp_data [TAGS];
   bit                rsp_error [TAGS];
+  bit                rsp_error_every [TAGS];
   int                rsp_count [TAGS];
 
   // staging register and injection as presented, by cycle
@@ -203,6 +204,7 @@ module rce_pipe_table_tb;
         tag_owner[tag] = id;
         rsp_count[tag] = 0;
         rsp_error[tag] = 1'b0;
+        rsp_error_every[tag] = 1'b1;
         rsp_data[tag] = '0;
         return tag;
       end
@@ -255,6 +257,8 @@ module rce_pipe_table_tb;
     if (rsp_count[tag] != expected_beats)
       fail($sformatf("%s completed with %0d beats, expected %0d", op_text(id), rsp_count[tag], expected_beats));
     if (ops[id].slot < 0) fail($sformatf("%s completed, but the clear should have dropped it", op_text(id)));
+    if (rsp_error[tag] != rsp_error_every[tag])
+      fail($sformatf("%s set tbl_rsp_error on some of its beats only", op_text(id)));
     done_at[id] = cycle;
     done_data[id] = rsp_data[tag];
     done_error[id] = rsp_error[tag];
@@ -286,6 +290,7 @@ module rce_pipe_table_tb;
           fail($sformatf("%s: completion beat %0d, expected beat %0d", op_text(id), tbl_rsp_beat, rsp_count[tag]));
         rsp_data[tag][32 * tbl_rsp_beat +: 32] = tbl_rsp_data;
         rsp_error[tag] |= tbl_rsp_error;
+        rsp_error_every[tag] &= tbl_rsp_error;
         rsp_count[tag]++;
         if (tbl_rsp_last === 1'b1 || rsp_count[tag] >= 4) close_completion(tag);
       end
