@@ -149,7 +149,9 @@ run the partition's full width, so the top's M7 straps come in pairs every
 layouts of commit ``ed038e8`` the top's IR check read 1.68% (VDD) and 1.45%
 (VSS) on the base top and 1.71% and 1.53% on the narrow top, each partition
 drawing 206.3 mW (the record of the top's grid and routed hold repair, in
-the runs).
+the runs). On the signed-off layouts of commit ``310abe2`` it read 1.54% and
+1.42% on the base top and 1.71% and 1.51% on the narrow top, each
+partition drawing 206.5 mW.
 
 Hand-off views
 --------------
@@ -166,8 +168,12 @@ invalidates every valid flow that the rest of the sweep visits, and a late
 flow write takes beats staged in the five cycles after its slot. If you use
 them, write ``AGE_INTERVAL`` to 0 and wait 3,072 ``clk`` cycles before you
 assert ``axi_rst_n`` alone, and follow the advice on timed-out writes under
-Late table completions. Views of the mended design are written once it is
-signed off.
+Late table completions.
+
+The views that ``make handoff`` writes from the signed-off layouts of commit
+``310abe2`` carry both table state mends and the current outline (base top
+362.16 x 1,280.352 um, narrow top 362.16 x 1,229.136 um, partition
+335.664 x 147.96 um and 335.664 x 142.29 um). Use these.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +218,8 @@ stage again, and read the entry back before you rely on it.
 The sequencer drops the late completion whatever the tags in ``CMD_STATUS``
 show, and the bench tests ``late_completion`` and ``late_same_pipe`` (``make
 late-completion``) check this. The layouts signed off from commit
-``ff8630e`` and the hand-off views that ``make handoff`` writes from them
-(52 files and their checksums) carry this sequencer. The top's layouts of
+``ff8630e`` and ``310abe2`` and the hand-off views that ``make handoff``
+writes from them (52 files and their checksums) carry this sequencer. The top's layouts of
 commit ``cbd2154`` and
 the hand-off views built from them predate that sequencer. In those, a late
 completion that arrives while the sixteenth later command is busy ends that

@@ -514,6 +514,46 @@ them empty.
      - 0
      - 5,885 / 5,539
      - `Table state mends and the layouts that they need <table_state_mends.rst>`_
+   * - first ``make signoff`` of the mended design, clean checkout of ``5481613``, partitions and their release runs
+     - ``rce_pipe``
+     - SIGNOFF PASS (28 and 29 checks; release 29 and 30)
+     - +39.2 / +36.1
+     - 0
+     - +8.6 / +7.6
+     - 0
+     - 0
+     - 5,129 / 5,125
+     - `Sign-off of the mended design by make signoff from a clean checkout of 310abe2 <signoff_310abe2.rst>`_
+   * - the same run, base top: ``electrical`` failed at one input port without a buffer (``ing4_valid``); stopped before the narrow top
+     - ``pampas_rce``
+     - SIGNOFF FAIL (28 of 29 checks)
+     - +28.0 / -
+     - 0
+     - +6.7 / -
+     - 0
+     - 0
+     - 5,885 / -
+     - `Sign-off of the mended design by make signoff from a clean checkout of 310abe2 <signoff_310abe2.rst>`_
+   * - port buffers again after the repair that follows global routing, ``make signoff`` from a clean checkout of ``310abe2``, partitions and their release runs
+     - ``rce_pipe``
+     - SIGNOFF PASS (28 and 29 checks; release 29 and 30)
+     - +39.2 / +36.1
+     - 0
+     - +8.6 / +7.6
+     - 0
+     - 0
+     - 5,129 / 5,125
+     - `Sign-off of the mended design by make signoff from a clean checkout of 310abe2 <signoff_310abe2.rst>`_
+   * - the same run, tops; own checks pass
+     - ``pampas_rce``
+     - SIGNOFF PASS (29 and 30 checks)
+     - +28.4 / +28.5
+     - 0
+     - +7.2 / +5.6
+     - 0
+     - 0
+     - 5,885 / 5,539
+     - `Sign-off of the mended design by make signoff from a clean checkout of 310abe2 <signoff_310abe2.rst>`_
 
 The TNS of a synthesis run is the total over the endpoints that miss by the
 fan-out estimate of the wires, before any repair, which is more pessimistic

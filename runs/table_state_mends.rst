@@ -203,6 +203,7 @@ top), and passed 30 of 30 steps in 26 minutes, among them the scan shift of
 the base's chains, the clock reports, equivalence of all four final
 netlists with the RTL, the pin comparison and ``make table-state``.
 
-Open: one ``make signoff`` from a clean checkout of the final commit, with
-the project's own checks on the same layouts, the hand-off views built from
-it and the release runs. ``signoff`` did not run on these layouts.
+``signoff`` did not run on these layouts in the development build. The
+sign-off of the final design, from clean checkouts of ``5481613`` and then
+``310abe2``, is in the record of the sign-off of the mended design by make
+signoff from a clean checkout of 310abe2.
