@@ -544,9 +544,9 @@ them empty.
      - 0
      - 5,129 / 5,125
      - `Sign-off of the mended design by make signoff from a clean checkout of 310abe2 <signoff_310abe2.rst>`_
-   * - the same run, tops; own checks pass
+   * - the same run, tops, and the base top's release run; own checks pass
      - ``pampas_rce``
-     - SIGNOFF PASS (29 and 30 checks)
+     - SIGNOFF PASS (29 and 30 checks; base release 30)
      - +28.4 / +28.5
      - 0
      - +7.2 / +5.6

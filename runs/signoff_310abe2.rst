@@ -102,9 +102,8 @@ of sign-off's setup at both.
 In the same checkout, once the partitions' recorded runs had ended, both
 partitions passed ``signoff run --release`` at 3 jobs each, side by side
 beside the base top's run (10:40 to 11:30; 29 and 30 checks, ``record``
-included). The tops' release runs were not made, because at 12 jobs a top
-takes about an hour and a half with the release bars, one after the other,
-which did not fit in this session after the recorded runs.
+included). The base top's release run followed the recorded runs (below);
+the narrow top's was not made.
 
 The verdict files of the recipe (``build/signoff/base.verdicts`` and
 ``narrow.verdicts``), then the last lines of the partitions' release runs::
@@ -165,12 +164,28 @@ by hand it fails on three reads::
 Sign-off draws the mutant only at the top, whose bench cannot see it, so it
 stays a survivor of the tops' mutant check.
 
+The test command (``make ci``) on a clean checkout of ``c50e6a0``, with an
+empty build folder and an empty home, passed 30 of 30 steps in 33 minutes
+beside a sign-off run, and built the same tops' GDS (``6b50da14...`` and
+``d199e497...``).
+
+Release run of the base top
+---------------------------
+
+In the same checkout, after the recorded runs, the base top ran with the
+release bars at 14 jobs (12:38 to 13:38, beside the test command)::
+
+  SIGNOFF PASS pampas_rce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed 19 of 19 items, so its figures lie within the release
+bars of those just recorded. At a release the mutant check counts the
+design's own bench alone: 96.7% over all modules and 95.0% in control logic
+(survivor 91).
+
 Not run
 -------
 
-The tops' ``--release`` runs of this design. Each takes about an hour and a
-half at 14 jobs, and they did not fit in the session after the recorded
-runs. A release run adds the release bars and the comparison with the
-record. In the recorded runs the mutant figures by the design's own bench
-alone, which are what binds at a release, were 96.7% over all modules and
-95.0% in control logic at both tops.
+The narrow top's ``--release`` run of this design. It takes about an hour
+at 14 jobs and did not fit in the session after the base top's. Its
+recorded run gave the same mutant figures by the design's own bench alone
+as the base top's.
